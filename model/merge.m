@@ -14,9 +14,9 @@
 -- SRAM are left out; no DATA word of a stream is in the pipeline when that
 -- stream restarts (messages.m).
 --
--- B must not move a destination's expected sequence so far past a word in the
--- pipeline that it would alias; with 8-bit sequences that would take about 240
--- deliveries while the word waits, which the queue bound makes impossible.
+-- The merge must not move a destination's expected sequence so far past a word
+-- in the pipeline that it would alias; with 8-bit sequences that would take
+-- about 240 deliveries while the word waits, which the queue bound rules out.
 
 const
   DEST_COUNT: 2;

@@ -76,25 +76,51 @@ module fabric_ingress
 
   // DATA BUFFER
   logic [DATA_ENTRIES-1:0] write_slot;   // one-hot
-  logic [DATA_ENTRIES-1:0] read_slot;    // one-hot
+  logic [DATA_ENTRIES-1:0] read_slot;    // one-hot, entry of the head
+  logic [DATA_ENTRIES-1:0] follow_slot;  // one-hot, entry after the head
   logic [3:0]              data_count;
+  logic [3:0]              count_in;
   logic [127:0]            entry_flit [DATA_ENTRIES];
-  logic [15:0]             entry_dest [DATA_ENTRIES];
   logic [1:0]              entry_link [DATA_ENTRIES];
+  logic                    read_clk;
 
+  assign follow_slot = {read_slot[DATA_ENTRIES-2:0], read_slot[DATA_ENTRIES-1]};
+  assign count_in = data_count + 4'(data_write);
+
+  // The pop is decided late in the cycle, so it only selects between two prepared counts
   always_ff @(posedge clk) begin
     if (rst) begin
       write_slot <= 8'b0000_0001;
-      read_slot <= 8'b0000_0001;
       data_count <= '0;
+      head_valid <= 1'b0;
     end else begin
       if (data_write) begin
         write_slot <= {write_slot[DATA_ENTRIES-2:0], write_slot[DATA_ENTRIES-1]};
       end
       if (head_pop) begin
-        read_slot <= {read_slot[DATA_ENTRIES-2:0], read_slot[DATA_ENTRIES-1]};
+        data_count <= count_in - 4'd1;
+        head_valid <= count_in != 4'd1;
+      end else begin
+        data_count <= count_in;
+        head_valid <= count_in != 4'd0;
       end
-      data_count <= data_count + 4'(data_write) - 4'(head_pop);
+    end
+  end
+
+  // The read pointer and the head registers are loaded through clock gates that the pop opens, so that the
+  // pop drives two gate enables instead of a multiplexer at every flip-flop
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (head_pop | rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      read_slot <= 8'b0000_0001;
+    end else begin
+      read_slot <= follow_slot;
     end
   end
 
@@ -102,7 +128,6 @@ module fabric_ingress
   for (genvar i = 0; i < DATA_ENTRIES; i++) begin : g_data_entry
     logic         entry_clk;
     logic [127:0] flit_q;
-    logic [15:0]  dest_q;
     logic [1:0]   link_q;
 
     clock_gate u_gate (
@@ -114,27 +139,71 @@ module fabric_ingress
 
     always_ff @(posedge entry_clk) begin
       flit_q <= port_flit;
-      dest_q <= port_dest;
       link_q <= lookup_link;
     end
 
     assign entry_flit[i] = flit_q;
-    assign entry_dest[i] = dest_q;
     assign entry_link[i] = link_q;
   end
 
   always_comb begin
     head_flit = '0;
-    head_dest = '0;
-    head_link = '0;
     for (int i = 0; i < DATA_ENTRIES; i++) begin
       head_flit = head_flit | (entry_flit[i] & {128{read_slot[i]}});
-      head_dest = head_dest | (entry_dest[i] & {16{read_slot[i]}});
-      head_link = head_link | (entry_link[i] & {2{read_slot[i]}});
     end
   end
 
-  assign head_valid = data_count != 4'd0;
+  // HEAD REGISTERS
+  // The head's destination and link are loaded when its entry becomes the head, so that the window check
+  // and the link choice downstream start from flip-flops rather than from the read multiplexer.
+  logic [3:0]  follow_code;
+  logic [15:0] follow_dest;
+  logic [1:0]  follow_link;
+  logic        write_follow;
+  logic        take_port;
+  logic        head_load;
+  logic        head_clk;
+
+  always_comb begin
+    follow_code = '0;
+    follow_link = '0;
+    for (int i = 0; i < DATA_ENTRIES; i++) begin
+      follow_code = follow_code | (entry_flit[i][123:120] & {4{follow_slot[i]}});
+      follow_link = follow_link | (entry_link[i] & {2{follow_slot[i]}});
+    end
+  end
+
+  always_comb begin
+    follow_dest = '0;
+    follow_dest[follow_code] = 1'b1;
+  end
+
+  // A write into an empty buffer makes a new head, and a pop takes the entry after the head, which the port
+  // may write in the same cycle. In both cases a flit written now comes from the port register. The choice
+  // needs no pop, because a pop always finds the buffer holding a flit.
+  assign write_follow = data_write & ((write_slot & follow_slot) != '0);
+  assign take_port = write_follow | ~head_valid;
+  assign head_load = head_pop | (data_write & ~head_valid) | rst;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (rst) begin
+      head_dest <= '0;
+      head_link <= '0;
+    end else if (take_port) begin
+      head_dest <= port_dest;
+      head_link <= lookup_link;
+    end else begin
+      head_dest <= follow_dest;
+      head_link <= follow_link;
+    end
+  end
 
   // CONFIGURATION BUFFER
   logic                cfg_write_slot;
@@ -192,7 +261,9 @@ module fabric_ingress
   logic       ready_delay;
   logic [3:0] data_owed;
   logic [1:0] cfg_owed;
-  logic       data_grant;
+  logic       owed_any;
+  logic [3:0] owed_if_pop;
+  logic [3:0] owed_if_idle;
   logic       cfg_grant;
 
   // The port opens two cycles after the synchronized reset ends. The mesh stop then counts every credit
@@ -207,8 +278,11 @@ module fabric_ingress
     end
   end
 
-  // An entry freed in this cycle is granted at once, so the credit pulse leaves at the edge that frees it
-  assign data_grant = fin_ready & ((data_owed != 4'd0) | head_pop);
+  // An entry freed in this cycle is granted at once, so the credit pulse leaves at the edge that frees it.
+  // The owed count for both values of the pop is prepared from registers.
+  assign owed_any = data_owed != 4'd0;
+  assign owed_if_pop = data_owed + {3'd0, ~fin_ready};
+  assign owed_if_idle = data_owed - 4'(fin_ready & owed_any);
   assign cfg_grant = fin_ready & ((cfg_owed != 2'd0) | packet_pop);
 
   always_ff @(posedge clk) begin
@@ -218,9 +292,9 @@ module fabric_ingress
       fin_credit <= 1'b0;
       fin_cfg_credit <= 1'b0;
     end else begin
-      data_owed <= data_owed + 4'(head_pop) - 4'(data_grant);
+      data_owed <= head_pop ? owed_if_pop : owed_if_idle;
       cfg_owed <= cfg_owed + 2'(packet_pop) - 2'(cfg_grant);
-      fin_credit <= data_grant;
+      fin_credit <= fin_ready & (owed_any | head_pop);
       fin_cfg_credit <= cfg_grant;
     end
   end

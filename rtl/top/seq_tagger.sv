@@ -29,15 +29,27 @@ module seq_tagger
   logic [7:0]  next_q [DESTS];
   logic [7:0]  acked_q [DESTS];
   logic [4:0]  count [DESTS];
-  logic [15:0] room_one;        // count was below 16
-  logic [15:0] room_two;        // count was below 15
-  logic [15:0] issued_last;
+  logic [7:0]  issue_next;      // next of the issue's destination, plus one
+  logic [15:0] issue_hit;
   logic        frozen;
   logic [3:0]  step;
   logic        restart_end;
 
   assign freeze = frozen | restart;
   assign restart_end = frozen & (step == 4'd15);
+
+  // NEXT SEQUENCE
+  // The issue's destination comes from a register early in the cycle and the issue itself late, so the
+  // incremented sequence is prepared from the destination alone and the issue only selects it. A sum formed
+  // per destination would let synthesis fold the issue into its carry chain.
+  always_comb begin
+    logic [7:0] selected;
+    selected = '0;
+    for (int d = 0; d < DESTS; d++) begin
+      selected = selected | (next_q[d] & {8{issue_dest[d]}});
+    end
+    issue_next = selected + 8'd1;
+  end
 
   // POINTER CHECK
   // A pointer is taken when it lies in (acked, next]. Both distances come straight from registers, and with
@@ -52,6 +64,7 @@ module seq_tagger
     assign behind = next_q[d] - pointer;
     assign count[d] = next_q[d][4:0] - acked_q[d][4:0];
     assign ack_moved[d] = ack_valid & ~frozen & (ahead != 8'd0) & (ahead <= 8'd16) & (behind < 8'd16);
+    assign issue_hit[d] = issue & issue_dest[d];
 
     assign next_seq[8*d +: 8] = next_q[d];
     assign acked_seq[8*d +: 8] = acked_q[d];
@@ -62,8 +75,8 @@ module seq_tagger
         next_q[d] <= '0;
         acked_q[d] <= '0;
       end else begin
-        if (issue & issue_dest[d]) begin
-          next_q[d] <= next_q[d] + 8'd1;
+        if (issue_hit[d]) begin
+          next_q[d] <= issue_next;
         end
         if (ack_moved[d]) begin
           acked_q[d] <= pointer;
@@ -73,23 +86,21 @@ module seq_tagger
   end
 
   // WINDOW
-  // The room flags lag the counts by one cycle. A flit sent in that cycle is allowed for by the second flag,
-  // and a pointer taken in that cycle only opens the window one cycle late.
+  // Each flag is registered from this cycle's count. A flit sent in this cycle is allowed for by a limit one
+  // lower, and a pointer taken in this cycle opens the window one cycle late.
   always_ff @(posedge clk) begin
     if (rst | restart_end) begin
-      room_one <= '1;
-      room_two <= '1;
-      issued_last <= '0;
+      window_open <= '1;
     end else begin
       for (int d = 0; d < DESTS; d++) begin
-        room_one[d] <= ~count[d][4];
-        room_two[d] <= ~count[d][4] & (count[d][3:0] != 4'hF);
+        if (issue_hit[d]) begin
+          window_open[d] <= ~count[d][4] & (count[d][3:0] != 4'hF);
+        end else begin
+          window_open[d] <= ~count[d][4];
+        end
       end
-      issued_last <= issue_dest & {16{issue}};
     end
   end
-
-  assign window_open = (issued_last & room_two) | (~issued_last & room_one);
 
   // RESTART
   // The far die lost its banks, so every flit in flight is dropped. Sending stops while the counts are added

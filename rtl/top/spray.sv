@@ -61,17 +61,39 @@ module spray
 
   assign usable = link_up & link_mask & synced;
 
+  // The word sent is decided late in the cycle, so it only selects between two counts prepared from
+  // registers. The count less one is kept in a register of its own, so that synthesis cannot fold the choice
+  // into a carry chain. The credit flag is registered beside the count.
   for (genvar l = 0; l < LINKS; l++) begin : g_credit
-    assign has_credit[l] = credit[l] != 4'd0;
+    logic [3:0] credit_less;    // credit - 1
+    logic [3:0] credit_kept;
+    logic [3:0] credit_spent;
+    logic [3:0] less_kept;
+    logic [3:0] less_spent;
+
+    assign credit_kept = txc_credit[l] ? credit[l] + 4'd1 : credit[l];
+    assign credit_spent = txc_credit[l] ? credit[l] : credit_less;
+    assign less_kept = txc_credit[l] ? credit[l] : credit_less;
+    assign less_spent = txc_credit[l] ? credit_less : credit[l] - 4'd2;
 
     // The count is held at zero while the link is down, so nothing is sent in the cycle of the rise.
     always_ff @(posedge clk) begin
       if (rst | ~link_up[l]) begin
         credit[l] <= '0;
+        credit_less <= 4'hF;
+        has_credit[l] <= 1'b0;
       end else if (~link_up_last[l]) begin
         credit[l] <= 4'(EB_DEPTH);
+        credit_less <= 4'(EB_DEPTH - 1);
+        has_credit[l] <= 1'b1;
+      end else if (sent[l]) begin
+        credit[l] <= credit_spent;
+        credit_less <= less_spent;
+        has_credit[l] <= credit_spent != 4'd0;
       end else begin
-        credit[l] <= credit[l] - 4'(sent[l]) + 4'(txc_credit[l]);
+        credit[l] <= credit_kept;
+        credit_less <= less_kept;
+        has_credit[l] <= credit_kept != 4'd0;
       end
     end
   end
