@@ -35,9 +35,19 @@ if {$mode eq "shift"} {
     set_clock_uncertainty -setup 30 [get_clocks core_clk]
     set_clock_uncertainty -setup 75 [get_clocks {rx_clk tx_clk}]
 }
+
+# Once the tree is built, the flow also times the shift mode's scan_clk on all three pins, so that hold is
+# repaired on paths between the functional domains, which share one clock in shift.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$mode eq "flow" && $tree_built && ![info exists ::timing_view]} {
+    create_clock -name scan_clk -period 10000 -add $clock_ports
+    set_clock_uncertainty -setup 75 [get_clocks scan_clk]
+    set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
+        -group [get_clocks {core_clk rx_clk tx_clk}]
+}
 set_clock_uncertainty -hold 10 [all_clocks]
 
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 
@@ -54,7 +64,11 @@ if {$mode eq "func"} {
 }
 
 # BOUNDARY CONDITIONS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without the driving cell, which the timing model would count into
+# every arc; the top applies its own.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # DERATES
@@ -103,7 +117,7 @@ if {$mode eq "shift"} {
         set_input_delay -clock $clock 0 [get_ports $port]
     }
     set_max_delay 850 -ignore_clock_latency -from $reset_ports
-    set_false_path -hold -from $reset_ports
+    set_false_path -hold -from $reset_ports -to [get_clocks {core_clk rx_clk tx_clk}]
 
     # SCAN PORTS OUTSIDE SHIFT
     # scan_in reaches only the scan inputs of the chain heads and scan_out only the lockup latches, and
@@ -113,6 +127,16 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core 0 $scan_out
     set_max_delay 850 -ignore_clock_latency -from $scan_in
     set_max_delay 850 -ignore_clock_latency -to $scan_out
+
+    # SHIFT HOLD AT THE PORTS IN THE FLOW
+    # With the tree built, the flow also holds every data port to the tester's early edge on scan_clk, so
+    # that shift-mode hold at the ports is repaired with the functional paths. Setup against scan_clk has
+    # 3 ns of budget in a 10 ns cycle and is left to sign-off.
+    if {$mode eq "flow" && $tree_built && ![info exists ::timing_view]} {
+        set tester [at_mean_arrival scan_clk]
+        set_input_delay {*}$tester -min 0 -add_delay [concat $reset_ports $phy_in $core_in $scan_in]
+        set_output_delay {*}$tester -min 0 -add_delay [concat $phy_out $core_out $scan_out]
+    }
 
     # CROSSINGS
     # Every path between two of the asynchronous clocks ends on a synchronizer or on buffer storage that a

@@ -28,8 +28,8 @@ FLOOR_CHECK  = openroad -exit -no_init scripts/check_floorplan.tcl
 LINK_RESULTS = build/flow/sandpoint_link/results
 TOP_RESULTS  = build/flow/sandpoint/results
 
-.PHONY: link-synth link-floorplan link-place link-gp link-cts link-abstract link-eco link-check link-clean
-.PHONY: top-synth top-floorplan top-place top-cts top-eco top-check top-clean
+.PHONY: link-synth link-floorplan link-place link-gp link-cts link-route link-final link-abstract link-eco link-check link-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-check top-clean bumps
 .PHONY: ci-flow flow-times link-open top-open
 
 # PARTITION
@@ -48,12 +48,26 @@ link-place: link-floorplan
 link-cts: link-place
 	$(LINK_FLOW) cts
 
-# Timing views are written one corner a session: with both loaded, the fast view would get the slow
-# clock-to-output.
-link-abstract: link-place
-	$(LINK_FLOW) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(LINK_FLOW) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-	$(LINK_FLOW) ABSTRACT_SOURCE=3_place CORNERS=typ do-generate_abstract
+link-route: link-cts
+	$(LINK_FLOW) route
+
+link-final: link-route
+	$(LINK_FLOW) finish
+
+# Timing views are written one corner a session (flow/common/views.tcl), from the routed database for the
+# top's layout, or from the placed one where only the top's synthesis needs them (CI).
+VIEW_STAGE ?= 6_final
+VIEW_CALL = $(LINK_FLOW) VIEW_SOURCE=$(VIEW_STAGE) RUN_SCRIPT=flow/common/views.tcl
+link-abstract:
+	$(MAKE) --no-print-directory $(if $(filter 6_final,$(VIEW_STAGE)),link-final,link-place)
+	rm -f $(LINK_RESULTS)/sandpoint_link_*.lib $(LINK_RESULTS)/sandpoint_link.lef
+	$(VIEW_CALL) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
+	$(VIEW_CALL) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
+	$(VIEW_CALL) CORNERS=typ RUN_LOG_NAME_STEM=views_typ run
+	test -s $(LINK_RESULTS)/sandpoint_link.lef
+	test -s $(LINK_RESULTS)/sandpoint_link_slow.lib
+	test -s $(LINK_RESULTS)/sandpoint_link_fast.lib
+	test -s $(LINK_RESULTS)/sandpoint_link_typ.lib
 
 link-eco:
 	RESULTS_DIR=$(LINK_RESULTS) openroad -exit -no_init -threads $(NUM_CORES) flow/sandpoint_link/eco.tcl
@@ -77,6 +91,16 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
+
+# Sign-off's supply feed points under the bump pads, from the top's power grid.
+bumps: top-floorplan
+	openroad -python -exit scripts/bump_sources.py $(TOP_RESULTS)/2_floorplan.odb signoff/sandpoint.power.toml
 
 top-eco:
 	RESULTS_DIR=$(TOP_RESULTS) openroad -exit -no_init -threads $(NUM_CORES) flow/sandpoint/eco.tcl

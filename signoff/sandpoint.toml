@@ -1,4 +1,4 @@
-include = "signoff/sandpoint.limits.toml"
+include = ["signoff/sandpoint.limits.toml", "signoff/sandpoint.power.toml"]
 design = "design.json"
 
 [files]
@@ -27,3 +27,9 @@ name = "sandpoint_link"
 lef = "build/flow/sandpoint_link/results/sandpoint_link.lef"
 gds = "build/flow/sandpoint_link/results/6_final.gds"
 lib = { slow = "build/flow/sandpoint_link/results/sandpoint_link_slow.lib", typical = "build/flow/sandpoint_link/results/sandpoint_link_typ.lib", fast = "build/flow/sandpoint_link/results/sandpoint_link_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL declares the scan ports and ties scan_out low"

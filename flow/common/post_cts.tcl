@@ -6,6 +6,6 @@ read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

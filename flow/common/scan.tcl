@@ -79,7 +79,8 @@ proc scan::is_buffer {inst} {
     return [regexp {^BUFx} [[$inst getMaster] getName]]
 }
 
-# The net that carries scan_in[k] into the design: the port net, or the output of the port buffer.
+# The net that carries scan_in[k] into the design: the output of the port buffer, which is added next to
+# the pin where synthesis left the port unread.
 proc scan::input_net {block port} {
     set net [scan::port_net $block $port]
     set loads {}
@@ -94,11 +95,34 @@ proc scan::input_net {block port} {
             return [$buffered getNet]
         }
     }
+    if {[llength $loads] == 0} {
+        set buffer [scan::port_buffer $block $port]
+        [$buffer findITerm A] connect $net
+        set out [odb::dbNet_create $block "${port}_buffered"]
+        [$buffer findITerm Y] connect $out
+        return $out
+    }
     return $net
 }
 
-# The input pin that drives scan_out[k]: the port buffer's input, or the port itself when nothing buffers
-# it. The tie that the RTL left on it is cut off.
+# A port buffer placed inside the core next to the port's pin.
+proc scan::port_buffer {block port} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max($y, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+    set name [string map {[ _ ] _} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_port_buffer"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# The input pin that drives scan_out[k]: the port buffer's input, added where nothing buffers the port.
+# The tie that the RTL left on it is cut off.
 proc scan::output_sink {block port} {
     set net [scan::port_net $block $port]
     set driver [scan::driver_of $net]
@@ -109,7 +133,11 @@ proc scan::output_sink {block port} {
     }
     set bterm [$block findBTerm $port]
     $bterm disconnect
-    return [list bterm $bterm]
+    set buffer [scan::port_buffer $block $port]
+    set out [odb::dbNet_create $block "[string map {[ _ ] _} $port]_port"]
+    $bterm connect $out
+    [$buffer findITerm Y] connect $out
+    return [list iterm [$buffer findITerm A]]
 }
 
 proc scan::driver_of {net} {

@@ -38,4 +38,11 @@ foreach entry $::sram_clock_pins {
     }
 }
 
+# GATED BRANCHES
+# Timed on the built tree with the flow's parasitic estimate, before the constraints are read again.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/common/balance_gates.tcl
+balance::gates
+
 source flow/common/post_cts.tcl

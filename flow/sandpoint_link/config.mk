@@ -47,6 +47,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
+# ELECTRICAL REPAIR
+# Slew and capacitance are repaired with a margin: the fast corner's limits bind a few pins after routing
+# that met them at placement.
+export SLEW_MARGIN     = 15
+export CAP_MARGIN      = 10
+
 # PLACEMENT
 export PLACE_DENSITY   = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/common/post_global_place.tcl

@@ -125,6 +125,7 @@ module link_monitor
   logic        flush_trigger;
   logic        flush_start;
   logic        flush_done;
+  logic        flush_acks_seen;
   logic        flush_released;
 
   // SYNCHRONIZERS
@@ -484,7 +485,18 @@ module link_monitor
   assign flush_idle = !flush_request && !flush_release;
   assign flush_trigger = enter_down || side_reset;
   assign flush_start = flush_idle && (flush_pending || flush_trigger);
+  // The buffers' core-side pointers have no reset and are cleared in the first cycle that their
+  // acknowledge is seen, so the flushed flags are read only once both acknowledges have been seen before.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_acks_seen <= 1'b0;
+    end else begin
+      flush_acks_seen <= flush_request && rx_flush_acknowledged && tx_flush_acknowledged;
+    end
+  end
+
   assign flush_done = flush_request
+                   && flush_acks_seen
                    && rx_flush_acknowledged
                    && tx_flush_acknowledged
                    && rx_flushed
