@@ -4,6 +4,8 @@ SHELL := /bin/bash
 SIGNOFF_CORES ?= 4
 
 include flow/flow.mk
+include scripts/sim_checks.mk
+include scripts/layout_checks.mk
 
 .PHONY: test bench-link bench-top early-link early-top refmodel model pictures
 
@@ -11,6 +13,9 @@ include flow/flow.mk
 # The README's test command: benches and mutants at both levels, the reference model's self-test, the
 # partition through placement with its floorplan checks, and the early sign-off of both levels.
 test: bench-link bench-top refmodel ci-flow early-link early-top
+
+# CI synthesizes the top against the partition's views from its placed database.
+test early-top: VIEW_STAGE = 3_place
 
 bench-link:
 	signoff run signoff/sandpoint_link.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench_link
@@ -26,6 +31,46 @@ early-top: top-synth
 
 refmodel:
 	python3 model/sandpoint_ref.py --selftest
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off of each level (the partition first, since the top's
+# level check reads its run), then the project's own checks. Outside CI: a few hours on 8 cores. Every
+# step runs even when an earlier one failed, and the target fails at the end if any did.
+SIGNOFF_STEPS = signoff-link signoff-top scan-shift-link scan-shift-top xreset layout-checks handoff
+
+.PHONY: signoff signoff-link signoff-top handoff
+
+signoff:
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+signoff-link: link-final
+	signoff run signoff/sandpoint_link.toml -j $(SIGNOFF_CORES)
+
+signoff-top: link-abstract top-final
+	signoff run signoff/sandpoint.toml -j $(SIGNOFF_CORES)
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlist, SPEF and the constraints of every mode, from the routed databases and the
+# sign-off runs' extraction.
+HANDOFF = build/handoff
+handoff:
+	mkdir -p $(HANDOFF)/sandpoint_link $(HANDOFF)/sandpoint $(HANDOFF)/constraints
+	cp $(LINK_RESULTS)/6_final.gds $(LINK_RESULTS)/6_final.v $(LINK_RESULTS)/sandpoint_link.lef \
+	    $(LINK_RESULTS)/sandpoint_link_slow.lib $(LINK_RESULTS)/sandpoint_link_typ.lib \
+	    $(LINK_RESULTS)/sandpoint_link_fast.lib $(HANDOFF)/sandpoint_link/
+	cp build/signoff/sandpoint_link/parasitics/SS.spef $(HANDOFF)/sandpoint_link/sandpoint_link_SS.spef
+	cp build/signoff/sandpoint_link/parasitics/FF.spef $(HANDOFF)/sandpoint_link/sandpoint_link_FF.spef
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(HANDOFF)/sandpoint/
+	cp build/signoff/sandpoint/parasitics/SS.spef $(HANDOFF)/sandpoint/sandpoint_SS.spef
+	cp build/signoff/sandpoint/parasitics/FF.spef $(HANDOFF)/sandpoint/sandpoint_FF.spef
+	for mode in func shift; do \
+	    for level in sandpoint sandpoint_link; do \
+	        SIGNOFF_MODE=$$mode SDC_LEVEL=$$level SDC_OUTPUT=$(HANDOFF)/constraints/$${level}_$$mode.sdc \
+	            sta -exit scripts/write_sdc.tcl; \
+	    done; \
+	done
 
 # PROTOCOL MODELS
 # Outside CI: rumur, about five minutes.

@@ -1,0 +1,118 @@
+set corner $::env(LAYOUT_CORNER)
+set libs $::env(LAYOUT_LIBS_$corner)
+set mode $::env(SIGNOFF_MODE)
+
+# Only for work on an unrouted top: LAYOUT_PARASITICS=partition reads the partition's SPEF alone, none
+# reads neither. Either makes the result a failure.
+set parasitics both
+if {[info exists ::env(LAYOUT_PARASITICS)]} {
+    set parasitics $::env(LAYOUT_PARASITICS)
+}
+if {$parasitics ni {both partition none}} {
+    puts "flat: LAYOUT_PARASITICS must be both, partition or none"
+    exit 1
+}
+set without_parasitics [expr {$parasitics ne "both"}]
+set source_note [dict get {both {both levels' SPEF} partition {the partition's SPEF alone} none {no parasitics}} $parasitics]
+
+# INPUTS
+set top_spef $::env(TOP_PARASITICS)/$corner.spef
+set link_spef $::env(LINK_PARASITICS)/$corner.spef
+set inputs [list $::env(TOP_NETLIST) $::env(LINK_NETLIST) {*}$libs]
+if {$parasitics eq "both"} {
+    lappend inputs $top_spef
+}
+if {$parasitics ne "none"} {
+    lappend inputs $link_spef
+}
+foreach file $inputs {
+    if {![file exists $file]} {
+        puts "flat: $file not found"
+        exit 1
+    }
+}
+
+# LIBRARIES AND NETLISTS
+suppress_msg 1212 1010
+foreach lib $libs {
+    read_liberty $lib
+}
+read_verilog $::env(LINK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design sandpoint
+set links [lsort [lmap cell [get_cells -filter "ref_name == sandpoint_link" *] { get_full_name $cell }]]
+if {$links ne {u_link0 u_link1 u_link2 u_link3}} {
+    puts "flat: the top holds partitions '$links', expected u_link0..3"
+    exit 1
+}
+
+# PARASITICS
+# Where a flat layout has slashes inside names, signoff writes '|' as the SPEF divider, so each file is
+# read with its own.
+proc read_level_spef {spef args} {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef {*}$args $spef
+    sta::set_path_divider /
+}
+if {$parasitics eq "both"} {
+    read_level_spef $top_spef
+}
+if {$parasitics ne "none"} {
+    foreach link $links {
+        read_level_spef $link_spef -path $link
+    }
+}
+if {$parasitics eq "both"} {
+    source scripts/parasitics.tcl
+    lassign [unannotated_drivers] unannotated boundary
+    if {[llength $unannotated]} {
+        puts "flat: [llength $unannotated] driven nets without parasitics [lrange $unannotated 0 4]"
+        exit 1
+    }
+    puts "flat: [llength $boundary] pins on nets across a partition edge lack the partition side's wire"
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc constraints/sandpoint.sdc
+
+# PARTITION CROSSINGS
+# The top's constraints time the partitions as Liberty views. Flat, the partitions' own crossings are
+# visible and get the bound of their own constraints: 850 ps between the asynchronous clocks, no hold.
+# The bound is set between clocks, which holds only while no register outside the partitions is on a
+# link clock.
+if {$mode eq "func"} {
+    set link_clock_pins [all_registers -clock [get_clocks {tx_clk rx_clk*}] -clock_pins]
+    set outside [lsearch -all -inline -not -regexp [lmap pin $link_clock_pins { get_full_name $pin }] {^u_link[0-3]/}]
+    if {[llength $outside]} {
+        puts "flat: [llength $outside] registers outside the partitions on a link clock [lrange $outside 0 4]"
+        exit 1
+    }
+
+    set pairs {core_clk tx_clk tx_clk core_clk}
+    foreach index {0 1 2 3} {
+        lappend pairs rx_clk$index core_clk core_clk rx_clk$index
+    }
+    foreach {launch capture} $pairs {
+        set_max_delay 850 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+
+    # A scan chain entering a partition on another clock is bounded the same way. The top's constraints
+    # find these hand-offs by the partition view's arcs, which the flat netlist does not have.
+    set handoffs {}
+    foreach pin [get_pins {u_link*/scan_in[*]}] {
+        set clocks {}
+        foreach end [find_timing_paths -through $pin -path_delay max -group_path_count 10] {
+            lappend clocks [get_name [get_property $end startpoint_clock]] [get_name [$end target_clk]]
+        }
+        if {[llength [lsort -unique $clocks]] > 1} {
+            lappend handoffs $pin
+        }
+    }
+    if {[llength $handoffs]} {
+        set_max_delay 850 -ignore_clock_latency -through $handoffs
+        set_false_path -hold -through $handoffs
+    }
+    puts "flat: [llength $handoffs] chain hand-offs into a partition cross clocks"
+}
