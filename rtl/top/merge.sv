@@ -28,11 +28,11 @@ module merge
   logic [LINKS-1:0]        notice_at_expected;
   logic [LINKS-1:0]        notice_after_expected;
   logic [DESTS*LINKS-1:0]  first_bank;
-  logic [8*DESTS-1:0]      pick_address;
-  logic [DESTS-1:0]        request;
+  logic [DESTS-1:0]        request;         // some bank is available, registered
+  logic [DESTS-1:0]        request_next;
   logic [DESTS-1:0]        grant;
   logic [DESTS-1:0]        picked;
-  logic [LINKS-1:0]        write_urgent;    // bank queue holds 2 or more words
+  logic [LINKS-1:0]        urgent_next;     // bank queue will hold 2 or more words
 
   // NOTICES
   // The bank checked the notice one cycle ago, so it is checked again against this cycle's expected value.
@@ -54,9 +54,15 @@ module merge
     assign notice_after_expected[b] = seq == dest_expected + 8'd1;
   end
 
+  localparam int CHOICE_BITS = 8 + LINKS;     // address and bank of one destination's pick
+
+  logic [CHOICE_BITS*DESTS-1:0] choices;
+
   // HEAD TABLES AND EXPECTED SEQUENCES
   // held copies each bank's head bit at the expected slot into a register, so the pick needs no slot
   // lookup. On a pick it takes the bit of the following slot, else its own, each with this edge's notices.
+  // available is held without the banks whose queued write wins in the next cycle. It and the request flags
+  // below are registered beside held, so that the pick starts from flip-flops.
   for (genvar d = 0; d < DESTS; d++) begin : g_dest
     logic [7:0]        seq;
     logic [3:0]        following;
@@ -65,7 +71,9 @@ module merge
     logic [LINKS-1:0]  held;
     logic [LINKS-1:0]  held_now;
     logic [LINKS-1:0]  held_following;
+    logic [LINKS-1:0]  held_next;
     logic [LINKS-1:0]  available;
+    logic [LINKS-1:0]  available_next;
 
     assign following = seq[3:0] + 4'd1;
     assign expected_slot = WINDOW'(1) << seq[3:0];
@@ -88,20 +96,24 @@ module merge
       end
     end
 
+    assign held_next = picked[d] ? held_following : held_now;
+    assign available_next = held_next & ~urgent_next;
+    assign request_next[d] = available_next != '0;
+
     always_ff @(posedge clk) begin
       if (rst || clear) begin
         seq <= '0;
         held <= '0;
+        available <= '0;
       end else begin
         seq <= seq + 8'(picked[d]);
-        held <= picked[d] ? held_following : held_now;
+        held <= held_next;
+        available <= available_next;
       end
     end
 
-    assign available = held & ~write_urgent;
-    assign request[d] = available != '0;
     assign first_bank[LINKS*d +: LINKS] = available & (~available + 1'b1);
-    assign pick_address[8*d +: 8] = {4'(d), seq[3:0]};
+    assign choices[CHOICE_BITS*d +: CHOICE_BITS] = {4'(d), seq[3:0], first_bank[LINKS*d +: LINKS]};
     assign expected[8*d +: 8] = seq;
   end
 
@@ -117,57 +129,82 @@ module merge
   endfunction
 
   logic [DESTS-1:0] turn_mask;      // destinations after the last pick
-  logic [DESTS-1:0] masked;
+  logic [DESTS-1:0] turn_next;
+  logic [DESTS-1:0] masked;         // requests after the last pick, registered
+  logic [DESTS-1:0] masked_next;
   logic [DESTS-1:0] masked_earlier;
   logic [DESTS-1:0] request_earlier;
   logic             has_masked;
 
-  assign masked = request & turn_mask;
+  assign has_masked = masked != '0;
   assign masked_earlier = earlier(masked);
   assign request_earlier = earlier(request);
-  assign has_masked = masked != '0;
   assign grant = has_masked ? masked & ~masked_earlier : request & ~request_earlier;
 
   // BANK READ
-  logic             credit_held;    // credit_count is not 0
-  logic             pick_enable;
-  logic             picking;
-  logic [LINKS-1:0] grant_bank;
-  logic [7:0]       grant_addr;
+  // The address and bank come from two lowest-first trees, over the requests after the last pick and over
+  // all requests, which run beside the one-hot grant instead of after it, because the wire to the farthest
+  // bank's SRAM follows in the same cycle. With no request the bank field is 0, since a destination's
+  // first_bank is 0 whenever its request is.
+  function automatic logic [CHOICE_BITS-1:0] lowest(input logic [DESTS-1:0] valid,
+                                                    input logic [CHOICE_BITS*DESTS-1:0] choice);
+    logic [DESTS-1:0]             level_valid;
+    logic [CHOICE_BITS*DESTS-1:0] level_choice;
+    level_valid = valid;
+    level_choice = choice;
+    for (int width = DESTS / 2; width > 0; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        level_choice[CHOICE_BITS*i +: CHOICE_BITS] = level_valid[2*i] ? level_choice[CHOICE_BITS*2*i +: CHOICE_BITS]
+                                                                     : level_choice[CHOICE_BITS*(2*i+1) +: CHOICE_BITS];
+        level_valid[i] = level_valid[2*i] || level_valid[2*i+1];
+      end
+    end
+    return level_choice[CHOICE_BITS-1:0];
+  endfunction
+
+  logic                   credit_held;    // credit_count is not 0
+  logic                   pick_enable;
+  logic                   picking;
+  logic [CHOICE_BITS-1:0] masked_choice;
+  logic [CHOICE_BITS-1:0] any_choice;
+  logic [CHOICE_BITS-1:0] pick_choice;
 
   assign pick_enable = credit_held && ready && !resp_request && !clear;
   assign picked = pick_enable ? grant : '0;
   assign picking = picked != '0;
 
-  always_comb begin
-    grant_bank = '0;
-    grant_addr = '0;
-    for (int d = 0; d < DESTS; d++) begin
-      grant_bank = grant_bank | (first_bank[LINKS*d +: LINKS] & {LINKS{grant[d]}});
-      grant_addr = grant_addr | (pick_address[8*d +: 8] & {8{grant[d]}});
+  assign masked_choice = lowest(masked, choices);
+  assign any_choice = lowest(request, choices);
+  assign pick_choice = has_masked ? masked_choice : any_choice;
+  assign rd_valid = pick_enable ? pick_choice[LINKS-1:0] : '0;
+  assign rd_addr = {LINKS{pick_choice[CHOICE_BITS-1:LINKS]}};
+
+  // REQUEST REGISTERS
+  // The turn moves only on a pick and is kept through a clear
+  assign turn_next = picking ? (has_masked ? masked_earlier : request_earlier) : turn_mask;
+  assign masked_next = request_next & turn_next;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      request <= '0;
+      masked <= '0;
+    end else begin
+      request <= request_next;
+      masked <= masked_next;
     end
   end
-
-  assign rd_valid = pick_enable ? grant_bank : '0;
-  assign rd_addr = {LINKS{grant_addr}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       turn_mask <= '0;
-    end else if (picking) begin
-      turn_mask <= has_masked ? masked_earlier : request_earlier;
+    end else begin
+      turn_mask <= turn_next;
     end
   end
 
   // WRITE PRIORITY
   // Same update as the bank's own queue state, from the two outcomes that the bank prepares
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      write_urgent <= '0;
-    end else begin
-      write_urgent <= (rd_valid & urgent_if_read) | (~rd_valid & urgent_if_idle);
-    end
-  end
+  assign urgent_next = (rd_valid & urgent_if_read) | (~rd_valid & urgent_if_idle);
 
   // EGRESS CREDITS
   logic [7:0] credit_count;
