@@ -1,6 +1,15 @@
 # SRAM CLOCK PINS
-# Each SRAM clock pin goes onto the register leaf whose driver is nearest to it, then the SDC is read
-# again with the tree built and timing repaired (flow/common/post_cts.tcl).
+# Each SRAM clock pin goes onto a net of the free register tree, never below a clock gate. The registers that
+# write an SRAM sit on gated branches balanced to the free registers, and an SRAM clocked at or after them
+# misses hold on every data bit, while the address from the merge has slack to spare. So of the free clock
+# nets within reach, each SRAM takes the one whose driver switches closest to 50 ps before the median of the
+# free registers. Then the gated branches are balanced, the SDC is read again with the tree built, and timing
+# is repaired (flow/common/post_cts.tcl).
+source flow/common/balance_gates.tcl
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 proc drives_registers {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
@@ -11,38 +20,65 @@ proc drives_registers {net} {
 }
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set free_nets {}
+set register_arrivals {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        if {[lindex [balance::source_of [$inst findITerm CLK]] 0] eq "root"} {
+            set arrival [balance::arrival [$inst findITerm CLK]]
+            if {$arrival ne ""} {
+                lappend register_arrivals $arrival
+            }
+        }
+        continue
+    }
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    if {[[$inst findITerm Y] getNet] eq "NULL"} {
+        continue
+    }
+    if {[lindex [balance::source_of [$inst findITerm A]] 0] ne "root"} {
+        continue
+    }
+    lappend free_nets $inst
+}
+set target [expr {[balance::median $register_arrivals] - 50.0}]
+
+set reach [expr {60.0 * $dbu}]
 foreach entry $::sram_clock_pins {
     lassign $entry pin root
     lassign [$pin getAvgXY] found x y
-    set best ""
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf* [$inst getName]]} {
-            continue
-        }
-        set out [$inst findITerm Y]
-        set net [$out getNet]
-        if {$net eq "NULL" || ![drives_registers $net]} {
-            continue
-        }
+    set nearest ""
+    set closest ""
+    foreach inst $free_nets {
         lassign [$inst getLocation] bx by
         set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $net]
+        if {[drives_registers [[$inst findITerm Y] getNet]] && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+            set nearest [list $distance $inst]
+        }
+        if {$distance > $reach} {
+            continue
+        }
+        set miss [expr {abs([balance::arrival [$inst findITerm Y]] - $target)}]
+        if {$closest eq "" || $miss < [lindex $closest 0]} {
+            set closest [list $miss $inst]
         }
     }
-    if {$best eq ""} {
+    set chosen [expr {$closest ne "" ? [lindex $closest 1] : [lindex $nearest 1]}]
+    if {$chosen eq ""} {
         $pin connect $root
-        utl::warn FLW 931 "No register leaf near [[$pin getInst] getName]; its clock stays on the root."
+        utl::warn FLW 931 "No free clock net for [[$pin getInst] getName]; its clock stays on the root."
     } else {
-        $pin connect [lindex $best 1]
+        $pin connect [[$chosen findITerm Y] getNet]
+        utl::info FLW 932 "[[$pin getInst] getName] clocked from [$chosen getName]."
     }
 }
 
 # GATED BRANCHES
-# Timed on the built tree with the flow's parasitic estimate, before the constraints are read again.
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-source flow/common/balance_gates.tcl
 balance::gates
 
 source flow/common/post_cts.tcl
