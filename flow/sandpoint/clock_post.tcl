@@ -2,8 +2,8 @@
 # Each SRAM clock pin goes onto a net of the free register tree, never below a clock gate. The registers that
 # write an SRAM sit on gated branches balanced to the free registers, and an SRAM clocked at or after them
 # misses hold on every data bit, while the address from the merge has slack to spare. So of the free clock
-# nets within reach, each SRAM takes the one whose driver switches closest to 50 ps before the median of the
-# free registers. Then the gated branches are balanced, the SDC is read again with the tree built, and timing
+# nets within reach, each SRAM takes the one whose driver switches closest to 75 ps before the median of the
+# free registers, through a buffer of its own. Then the gated branches are balanced, the SDC is read again with the tree built, and timing
 # is repaired (flow/common/post_cts.tcl).
 source flow/common/balance_gates.tcl
 
@@ -45,7 +45,8 @@ foreach inst [$block getInsts] {
     }
     lappend free_nets $inst
 }
-set target [expr {[balance::median $register_arrivals] - 50.0}]
+# The SRAM's own buffer adds about 25 ps.
+set target [expr {[balance::median $register_arrivals] - 75.0}]
 
 set reach [expr {60.0 * $dbu}]
 foreach entry $::sram_clock_pins {
@@ -75,6 +76,17 @@ foreach entry $::sram_clock_pins {
         $pin connect [[$chosen findITerm Y] getNet]
         utl::info FLW 932 "[[$pin getInst] getName] clocked from [$chosen getName]."
     }
+}
+
+# A buffer of its own next to each SRAM clock pin keeps the SRAM's load and wire off the shared net.
+estimate_parasitics -placement
+foreach entry $::sram_clock_pins {
+    set pin [lindex $entry 0]
+    set sram [[$pin getInst] getName]
+    lassign [$pin getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $sram/clk] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name "sram_clock_[string map {. _} $sram]" -net_name "sram_clock_net_[string map {. _} $sram]"
 }
 
 # GATED BRANCHES

@@ -65,7 +65,7 @@ export CAP_MARGIN      = 10
 
 # PLACEMENT
 export PLACE_DENSITY   = 0.55
-export POST_GLOBAL_PLACE_TCL = flow/common/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/sandpoint/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/post_detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 
