@@ -484,7 +484,7 @@ Target 4. Same rules as the partition's.
      - STATUS
      - RO
      - 
-     - [3:0] link_up, [4] restart in progress, [11:8] links synchronized since the last restart
+     - [3:0] link_up, [4] restart in progress, [11:8] links synchronized (``synced``)
    * - 0x04
      - LOST_FLITS
      - RO
@@ -576,36 +576,54 @@ register in the bank, edge 5 egress staging, edge 6 ``fout`` port register. The 
 Restart
 -------
 
-After its core reset a die restarts the exchange with the far die.
+Each time a link comes up, each end synchronizes it with a RESTART and RESTART_ACK exchange of its own. After
+its core reset a die also uses this exchange to restart the far die's sequence state.
 
-- ``synced[L]`` is 0 after core reset. While it is 0 the die sends RESTART on link L in place of CONTROL
-  whenever L is up, and drops every DATA and CONTROL word that arrives on L.
-- A RESTART_ACK on L sets ``synced[L]``. The restart is complete when any link is synchronized. A link that
-  comes up after that is synchronized at once, since a fresh bring-up carries no old words.
-- The RESTART word's flag is 0 until the restart is complete and 1 after it. A flagged RESTART only asks for the
-  acknowledgement that synchronizes one more link.
+- ``synced[L]`` is 0 after core reset and while L is down. A RESTART_ACK received on L sets it. While L is up
+  and not synchronized, the die drops every DATA and CONTROL word that arrives on L, and sends RESTART on L in
+  the slots of its CONTROL words. Once the die's own restart is complete, those slots alternate between RESTART
+  and CONTROL, starting with RESTART. Only a synchronized link carries data flits and resends.
+- Every RESTART, flagged or not, is answered with one RESTART_ACK on the same link.
+- The die's restart is complete at the first RESTART_ACK that it receives after its core reset, on any link. The
+  RESTART word's flag is 0 until then and 1 after it. New data flits wait until the restart is complete.
 - A die that receives a RESTART with its flag clear on L while ``peer_restart[L]`` is 0 restarts its state:
   ``next``, ``acked`` and ``expected`` go to 0, the head tables and write queues are cleared, the in-flight
   entries are dropped and counted in ``LOST_FLITS``. It then sets ``peer_restart`` on every link that is up, and
-  holds new data flits at its ingress until a DATA or CONTROL word arrives from the far die on any link. A link
-  that comes up while new data is held also gets ``peer_restart`` set.
-- Every RESTART, flagged or not, is answered with one RESTART_ACK on the same link.
+  holds new data flits at its ingress until a DATA or CONTROL word arrives from the far die on any link.
+- A link whose ``link_up`` rises while new data is held, or within 64 cycles after the cycle in which the word
+  that ends the hold arrives, also gets ``peer_restart`` set.
 - ``peer_restart[L]`` clears when a DATA or CONTROL word arrives on L, or when L goes down. While it is set a
   RESTART on L is answered and changes nothing else.
+- A flagged RESTART only asks for the RESTART_ACK that synchronizes its link, and changes nothing else.
 
-These rules let a restart act exactly once. Unflagged RESTART words still in flight on a slow link find
-``peer_restart`` set, because that link was up, or came up, while the far die waited for the first word after
-its restart. Once the restarting die has an acknowledgement it sends only flagged RESTART words, and the far die
-sends no data until it has heard from the restarting die, so a second action could only repeat a state that no
-flit has left yet.
+In normal operation, then, a link that comes up carries a flagged RESTART and its RESTART_ACK in each direction
+before any data flit, and the restart of a die acts exactly once at the far die. The CONTROL words sent while a
+link waits for its RESTART_ACK keep the far end's control timeout from expiring on a slow link. The far end
+takes their pointers only once its own end of the link is synchronized, and a die whose restart is complete
+sends no pointer that the far die has not yet restarted with.
 
-Two cases still break these rules and are open. A link whose far end comes up just after the far die's hold has
-ended can carry an unflagged RESTART of the same restart, and the far die then acts twice; a two-die simulation
-shows this once link latencies differ by 12 core cycles or more. A CONTROL word sent before the far die's
-restart can reach a link that the restarting die synchronized at once. The reference model runs both cases as
-listed misses. Two rule changes passed 300 random runs of the model and are to be taken into the RTL: a link
-that is in PROBE when the hold ends also gets ``peer_restart`` when it comes up, and every link is synchronized
-by its own RESTART_ACK, with no link synchronized at once.
+The RESTART_ACK travels in order on its link, behind every word that the far die sent there before it acted on
+our restart. A link therefore never takes a DATA or CONTROL word from before the far die's restart, even when its
+far end was already up on a slow link before the far die acted and our end comes up long after the restart is
+complete. The far die answers our flagged RESTART on that link only after it has acted, since our restart is
+complete only once the far die has answered an unflagged RESTART.
+
+Unflagged RESTART words are sent only until the first RESTART_ACK, and so before the restarting die sends any
+DATA or CONTROL word. One still in flight on a link that was up, or came up, during the hold finds
+``peer_restart`` set. A link whose far end was already up when the hold ended (our end still in PROBE) can carry
+one too. It was sent before the word that ended the hold, so it arrives at most the difference between two link
+latencies after the hold ends, and our end comes up before it arrives. The 64 cycles cover this as long as the
+links meet the limits below. A later core reset of the far die cannot bring a link up within those 64 cycles,
+because each of its links first passes 16 cycles of reset, 64 cycles in DOWN and three crossings of the link.
+Should the far die reset again while the hold lasts, its new RESTART words may find ``peer_restart`` set and
+change nothing. This is harmless, because no DATA or CONTROL word of the far die has arrived since the first
+action, so neither die has moved on from the restarted state.
+
+The rules above require every link's one-way latency, from the ``txc`` port register of one die to the ``rxc``
+port register of the other, to lie between 24 and 84 cycles. This includes the words queued in the TX buffer
+and the PHY adapters and channel. The first link of a restart carries no CONTROL word until the restart is
+complete, so on that link the far end waits up to four link latencies and one CONTROL interval for one. If that
+exceeds ``CTRL_TIMEOUT`` the link goes down and comes up again after the restart, which only delays it.
 
 Resets
 ------

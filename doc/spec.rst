@@ -331,10 +331,16 @@ corrupts flits, or hangs.
   clock is stopped, such as a forwarded clock from a die that is off. Without the handshake, the stale write
   pointer would deliver words from before the failure when that clock returns. With it, the link stays down
   until the far domain has run and cleared.
-- **Restart acknowledgement.** After its core reset a die sends RESTART on each link and drops DATA and CONTROL
-  on that link until a RESTART_ACK comes back on it. The acknowledgement travels in order on the same link, so
-  it separates the far die's words sent before its restart from those sent after. ``peer_restart`` keeps a
-  stream of RESTART words from restarting the far die more than once.
+- **Restart acknowledgement.** Each time a link comes up, each end sends RESTART on it and drops DATA and
+  CONTROL from it until a RESTART_ACK comes back on that link. After a core reset the first acknowledgement
+  completes the die's restart. The acknowledgement travels in order on the same link, so it separates the far
+  die's words sent before its restart from those sent after, on a link raised late as on the others.
+  ``peer_restart`` keeps a stream of RESTART words from restarting the far die more than once. It is set on
+  every link that is up or comes up during the far die's hold, and on one that comes up within 64 cycles after
+  the hold, which bounds the spread of link latencies. While a link waits for its acknowledgement, a die whose
+  restart is complete alternates RESTART with CONTROL on it. With RESTART alone, the far end of a link with
+  a one-way latency above about 50 cycles saw no CONTROL word within ``CTRL_TIMEOUT`` and took the link down
+  again after every bring-up, which the testbench's far-die reset with a slow link showed.
 - **Write priority at a queue mark.** A bank read wins over a queued write unless the queue holds 2 or more
   words. With reads always first, a long run of picks from one bank (a resend that fills a gap can release up to
   255 waiting flits) would starve its writes and overflow the queue.
@@ -443,8 +449,10 @@ The full rate needs N evenly loaded destinations with 16 x N / RT >= 1.0625 flit
 
 With all 16 destinations evenly loaded, 256 flits may be in flight, which covers a round trip of up to 241 ns.
 That leaves 143 ns (about 71 ns each way) for the PHY adapters, the channel and words queued in the TX buffers,
-at most (``EB_DEPTH`` - 1) x 2.5 ns each way (27.5 ns at depth 12). The sustained workload spreads its flits over
-all 16 destinations. The rate of one destination alone is measured in the runs, see runs/.
+at most (``EB_DEPTH`` - 1) x 2.5 ns each way (27.5 ns at depth 12). The restart rules set a tighter limit:
+each link's one-way latency must lie between 24 and 84 cycles (22.6 to 79.1 ns), which leaves about 55 ns each
+way for the PHY adapters, the channel and the TX queue. The sustained workload spreads its flits over all 16
+destinations. The rate of one destination alone is measured in the runs, see runs/.
 
 Write queue
 ~~~~~~~~~~~

@@ -1,5 +1,5 @@
 OUT := ../build/model
-RUMUR_THREADS ?= 4
+RUMUR_THREADS ?= 2
 SECONDS_LIMIT ?= 300
 
 .PHONY: model messages_restart messages_data merge
@@ -15,9 +15,11 @@ $(OUT)/messages_restart.m: messages.m
 
 $(OUT)/messages_data.m: messages.m
 	mkdir -p $(OUT)
-	sed -e 's/^\(  DEST_COUNT:\).*/\1 2;/' -e 's/^\(  RESET_BUDGET:\).*/\1 0;/' -e '/^liveness/,$$d' $< > $@
+	sed -e 's/^\(  DEST_COUNT:\).*/\1 2;/' -e 's/^\(  RESET_BUDGET:\).*/\1 0;/' \
+	    -e 's/^\(  FAILURE_BUDGET:\).*/\1 1;/' -e '/^liveness/,$$d' $< > $@
 	grep -q '^  DEST_COUNT: 2;' $@
 	grep -q '^  RESET_BUDGET: 0;' $@
+	grep -q '^  FAILURE_BUDGET: 1;' $@
 
 $(OUT)/merge.m: merge.m
 	mkdir -p $(OUT)

@@ -5,41 +5,53 @@
 -- the restart exchange. Each link direction holds one word (TX buffer, wire and
 -- RX buffer together), and a word may be lost at any time while the link stays
 -- up. The PROBE handshake is reduced to its effect: a link comes up only after
--- both ends went down and both directions drained, one end first.
+-- both ends went down and both directions drained, one end first. Every end that
+-- comes up synchronizes the link with its own RESTART and RESTART_ACK.
 --
--- With two destinations, a core reset and a link failure together the check does
--- not finish in five minutes on four threads, so make model runs two cuts of
--- this file:
+-- With three links, or with a core reset and a further link failure together,
+-- the check does not finish in five minutes on two threads, so make model runs
+-- two cuts of this file, both with two links (the least at which a RESTART can
+-- overtake the word that ends a hold, or a CONTROL word from before a restart
+-- can wait on a slow link):
 --   * restart (the constants below): one destination, one core reset of either
---     die, one link failure besides those that the reset causes, liveness;
---   * data (DEST_COUNT 2, RESET_BUDGET 0): two destinations, one link failure,
---     no liveness check.
--- Left out in both: the reverse data stream (same rules on the same links), the
--- CONTROL words of A (they carry only the reverse stream's pointers and clear
--- peer_restart, which matters only when both dies reset) and the CONTROL words
--- that a die sends during its hold (their pointers are 0, so the far die always
--- ignores them). Two core resets were checked once, with one destination and no
--- further failure (14.8 million states, 225 s); they are not part of make model.
+--     die and no link failure besides those that the reset causes (the links
+--     then come up in any order, either end first), liveness;
+--   * data (DEST_COUNT 2, RESET_BUDGET 0, FAILURE_BUDGET 1): two destinations,
+--     one link failure, no liveness check. Every bring-up still runs its own
+--     RESTART and RESTART_ACK.
+-- Runs outside make model, with no error found: three links with the restart
+-- cut's constants stopped at 11.5 million states, and two links with one
+-- further failure explored all 6.29 million states but did not finish the
+-- liveness proof, both at the five-minute limit.
+-- Left out in both: the reverse data stream (same rules on the same links) and
+-- the pointers in A's CONTROL words, which carry only the reverse stream's
+-- pointers. A's CONTROL words are sent, since they end B's hold and clear
+-- peer_restart. Two RESTART words that arrive before the first answer is sent
+-- are answered once; the restarting end needs only one.
 --
--- Timing enters in three places, each as a guard:
+-- Timing enters in four places, each as a guard:
 --   * B does not move a destination's expected sequence so far past a word or
 --     pointer in flight that it would alias (with 8-bit sequences this needs
 --     a delay of about 240 flits on one link);
 --   * a core reset discards the words its die had in flight, since they drain
 --     within the link latency, long before any link can come up again;
---   * the restart hold lasts until every word that was in flight when it
---     started has arrived or been lost, twice over.
+--   * when a die's hold ends, the RTL keeps marking links that come up for 64
+--     cycles. Here every link that is down at our end is marked, and the mark
+--     may lapse at any time, except while the far end is up and ours is not:
+--     that end comes up within the difference of two link latencies;
+--   * a core reset of the far die clears the marks, because none of its links
+--     can come up again within those 64 cycles.
 -- Resends are not tied to their triggers: any live in-flight entry may be sent
 -- again on any usable link at any time, which covers the stall resend and the
 -- link-failure resend. The merge is one step here; its pipeline is merge.m.
 
 const
-  LINK_COUNT: 3;
+  LINK_COUNT: 2;
   DEST_COUNT: 1;
   WINDOW: 2;
   SEQ_MOD: 4;
   RESET_BUDGET: 1;
-  FAILURE_BUDGET: 1;
+  FAILURE_BUDGET: 0;
 
 type
   Die: enum { A, B };
@@ -49,13 +61,13 @@ type
   Count: 0..WINDOW;
   Slot: 0..WINDOW-1;
   Kind: enum { DATA, CONTROL, RESTART, RESTART_ACK };
-  Phase: enum { RUN, RESTARTING, HOLD, SETTLE };
   Held: enum { EMPTY, GOOD, BAD };
 
   Word: record
     kind: Kind;
     dest: Dest;
     seq: Seq;
+    flag: boolean;                         -- RESTART sent after its die's restart was complete
     stale: boolean;                        -- its sender state has restarted since
     old: boolean;                          -- CONTROL sent before B's last restart
     lag: array [Dest] of 0..1;             -- pointer behind B's expected
@@ -79,17 +91,19 @@ type
 
   LinkEnd: record
     up: boolean;
+    synced: boolean;
+    restart_sent: boolean;                 -- a RESTART went out since this end came up
     peer_restart: boolean;
     ack_owed: boolean;
+    mark: boolean;                         -- gets peer_restart when it comes up
   end;
 
 var
   channel: array [Die] of array [Link] of Channel;   -- words sent by that die
   link_end: array [Die] of array [Link] of LinkEnd;
   joining: array [Link] of boolean;                   -- one end up, the other to follow
-  phase: array [Die] of Phase;
-  restarted: array [Die] of boolean;                  -- had a core reset
-  marked: array [Die] of array [Die] of array [Link] of boolean;
+  complete: array [Die] of boolean;                   -- own restart complete
+  held: array [Die] of boolean;                       -- new data held after acting
   resets_left: 0..2;
   failures_left: 0..3;
   sender: array [Dest] of SenderDest;
@@ -115,23 +129,25 @@ end;
 
 function usable(x: Die; l: Link): boolean;
 begin
-  return link_end[x][l].up & phase[x] = RUN;
+  if link_end[x][l].up then
+    return link_end[x][l].synced;
+  endif;
+  return false;
 end;
 
-function holding(h: Die): boolean;
+-- RESTART goes out in place of CONTROL until the link is synchronized
+function restart_due(x: Die; l: Link): boolean;
 begin
-  return phase[h] = HOLD | phase[h] = SETTLE;
+  if link_end[x][l].up then
+    return !link_end[x][l].synced;
+  endif;
+  return false;
 end;
 
 procedure empty_channel(x: Die; l: Link);
 begin
   channel[x][l].full := false;
   undefine channel[x][l].word;
-  for h: Die do
-    if holding(h) then
-      marked[h][x][l] := false;
-    endif;
-  endfor;
 end;
 
 procedure transmit(x: Die; l: Link; w: Word);
@@ -163,23 +179,10 @@ begin
       w.lag[d] := 0;
     endfor;
   endif;
+  if k = RESTART then
+    w.flag := complete[x];
+  endif;
   transmit(x, l, w);
-end;
-
--- HOLD MARKS
-
-procedure mark_in_flight(h: Die);
-begin
-  for x: Die do
-    for l: Link do
-      marked[h][x][l] := channel[x][l].full;
-    endfor;
-  endfor;
-end;
-
-function marks_clear(h: Die): boolean;
-begin
-  return forall x: Die do forall l: Link do !marked[h][x][l] endforall endforall;
 end;
 
 -- RESTART OF THE SEQUENCE STATE
@@ -276,17 +279,37 @@ end;
 procedure end_down(x: Die; l: Link);
 begin
   link_end[x][l].up := false;
+  undefine link_end[x][l].synced;
+  undefine link_end[x][l].restart_sent;
   link_end[x][l].peer_restart := false;
   link_end[x][l].ack_owed := false;
   joining[l] := false;
+  for y: Die do
+    link_end[y][l].mark := false;
+  endfor;
   empty_channel(other(x), l);
 end;
 
 procedure end_up(x: Die; l: Link);
 begin
   link_end[x][l].up := true;
-  link_end[x][l].peer_restart := false;
+  link_end[x][l].synced := false;
+  link_end[x][l].restart_sent := false;
+  link_end[x][l].peer_restart := held[x] | link_end[x][l].mark;
   link_end[x][l].ack_owed := false;
+  link_end[x][l].mark := false;
+end;
+
+-- the first DATA or CONTROL word after acting ends the hold
+procedure heard(x: Die; l: Link);
+begin
+  link_end[x][l].peer_restart := false;
+  if held[x] then
+    held[x] := false;
+    for m: Link do
+      link_end[x][m].mark := !link_end[x][m].up;
+    endfor;
+  endif;
 end;
 
 -- B must not move a pointer or a word in flight into an alias
@@ -350,6 +373,20 @@ begin
   endif;
 end;
 
+procedure act(x: Die);
+begin
+  if x = A then
+    restart_sender(false);
+  else
+    restart_receiver();
+  endif;
+  held[x] := true;
+  for m: Link do
+    link_end[x][m].peer_restart := link_end[x][m].up;
+    link_end[x][m].mark := false;
+  endfor;
+end;
+
 procedure receive(x: Die; l: Link; w: Word);
 begin
   switch w.kind
@@ -357,25 +394,22 @@ begin
     if x = A then
       error "DATA word toward A";
     endif;
-    link_end[x][l].peer_restart := false;
-    if phase[x] = RUN then
+    heard(x, l);
+    if link_end[x][l].synced then
       accept_data(w);
     endif;
   case CONTROL:
-    link_end[x][l].peer_restart := false;
-    if x = A & phase[x] = RUN then
-      take_pointers(w);
+    heard(x, l);
+    if x = A then
+      if link_end[x][l].synced then
+        take_pointers(w);
+      endif;
     endif;
   case RESTART:
-    if !link_end[x][l].peer_restart then
-      if x = A then
-        restart_sender(false);
-      else
-        restart_receiver();
+    if !w.flag then
+      if !link_end[x][l].peer_restart then
+        act(x);
       endif;
-      for m: Link do
-        link_end[x][m].peer_restart := link_end[x][m].up;
-      endfor;
     endif;
     if channel[x][l].full then
       link_end[x][l].ack_owed := true;
@@ -383,13 +417,11 @@ begin
       send_kind(x, l, RESTART_ACK);
     endif;
   case RESTART_ACK:
-    if !restarted[x] then
-      error "RESTART_ACK at a die that sent no RESTART";
+    if !link_end[x][l].restart_sent then
+      error "RESTART_ACK on a link end that sent no RESTART since it came up";
     endif;
-    if phase[x] = RESTARTING then
-      phase[x] := HOLD;
-      mark_in_flight(x);
-    endif;
+    link_end[x][l].synced := true;
+    complete[x] := true;
   endswitch;
 end;
 
@@ -414,33 +446,46 @@ begin
   endfor;
 end;
 
--- no restart can happen any more
+-- no die can act on a restart any more
 function settled(): boolean;
 begin
-  return resets_left = 0 & phase[A] = RUN & phase[B] = RUN &
-         forall x: Die do forall l: Link do
-           !(channel[x][l].full & channel[x][l].word.kind = RESTART)
-         endforall endforall;
+  if resets_left != 0 | !complete[A] | !complete[B] then
+    return false;
+  endif;
+  for x: Die do
+    for l: Link do
+      if channel[x][l].full then
+        if channel[x][l].word.kind = RESTART then
+          if !channel[x][l].word.flag then
+            return false;
+          endif;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return true;
 end;
 
 -- Shift a destination's sequences so that B expects 0. Only done once no restart
 -- can happen, because a restart puts both dies back to the absolute value 0.
 procedure rotate(d: Dest);
 var r: Seq;
-var held: array [Slot] of Held;
+var slots: array [Slot] of Held;
 begin
   r := receiver[d].expected;
   if r != 0 then
     receiver[d].expected := 0;
     sender[d].acked := distance(sender[d].acked, r);
     for k: Slot do
-      held[k] := receiver[d].held[(k + r) % WINDOW];
+      slots[k] := receiver[d].held[(k + r) % WINDOW];
     endfor;
-    receiver[d].held := held;
+    receiver[d].held := slots;
     for l: Link do
       if channel[A][l].full then
-        if channel[A][l].word.kind = DATA & channel[A][l].word.dest = d then
-          channel[A][l].word.seq := distance(channel[A][l].word.seq, r);
+        if channel[A][l].word.kind = DATA then
+          if channel[A][l].word.dest = d then
+            channel[A][l].word.seq := distance(channel[A][l].word.seq, r);
+          endif;
         endif;
       endif;
       if channel[B][l].full then
@@ -470,9 +515,11 @@ begin
     undefine used;
     undefine pending;
     undefine progress;
+    held[B] := false;
     for x: Die do
       for l: Link do
-        undefine link_end[x][l].peer_restart;
+        link_end[x][l].peer_restart := false;
+        link_end[x][l].mark := false;
       endfor;
     endfor;
   endif;
@@ -480,17 +527,18 @@ end;
 
 -- START
 
-startstate "all links up"
+startstate "all links up and synchronized"
 begin
-  undefine marked;
   for x: Die do
-    phase[x] := RUN;
-    restarted[x] := false;
+    complete[x] := true;
+    held[x] := false;
   endfor;
   for x: Die do
     for l: Link do
       empty_channel(x, l);
+      link_end[x][l].mark := false;
       end_up(x, l);
+      link_end[x][l].synced := true;
     endfor;
   endfor;
   for l: Link do
@@ -514,7 +562,7 @@ end;
 
 ruleset d: Dest; l: Link do
   rule "tag and send a flit"
-    phase[A] = RUN & sender[d].outstanding < WINDOW & usable(A, l) & !channel[A][l].full
+    complete[A] & !held[A] & sender[d].outstanding < WINDOW & usable(A, l) & !channel[A][l].full
   ==>
   begin
     send_data(l, d, (sender[d].acked + sender[d].outstanding) % SEQ_MOD);
@@ -537,8 +585,10 @@ endruleset;
 -- LINK WORDS OF BOTH DIES
 
 ruleset x: Die; l: Link do
+  -- a die whose restart is complete also sends CONTROL on a link that waits for its
+  -- RESTART_ACK, which keeps the far end's control timeout from expiring
   rule "send CONTROL"
-    x = B & link_end[x][l].up & phase[x] = RUN & !channel[x][l].full
+    link_end[x][l].up & complete[x] & !link_end[x][l].ack_owed & !channel[x][l].full
   ==>
   begin
     send_kind(x, l, CONTROL);
@@ -546,10 +596,11 @@ ruleset x: Die; l: Link do
   end;
 
   rule "send RESTART"
-    link_end[x][l].up & phase[x] = RESTARTING & !channel[x][l].full
+    restart_due(x, l) & !link_end[x][l].ack_owed & !channel[x][l].full
   ==>
   begin
     send_kind(x, l, RESTART);
+    link_end[x][l].restart_sent := true;
     settle();
   end;
 
@@ -613,26 +664,13 @@ ruleset x: Die; l: Link do
     joining[l] := false;
     settle();
   end;
-endruleset;
 
--- RESTART HOLD
-
-ruleset h: Die do
-  rule "hold: first drain done"
-    phase[h] = HOLD & marks_clear(h)
+  -- the 64 cycles after the hold run out, except for an end whose far end is up
+  rule "mark lapses"
+    link_end[x][l].mark & !(joining[l] & link_end[other(x)][l].up)
   ==>
   begin
-    phase[h] := SETTLE;
-    mark_in_flight(h);
-    settle();
-  end;
-
-  rule "hold: second drain done"
-    phase[h] = SETTLE & marks_clear(h)
-  ==>
-  begin
-    phase[h] := RUN;
-    undefine marked[h];
+    link_end[x][l].mark := false;
     settle();
   end;
 endruleset;
@@ -645,14 +683,14 @@ ruleset x: Die do
   ==>
   begin
     resets_left := resets_left - 1;
-    phase[x] := RESTARTING;
-    restarted[x] := true;
-    undefine marked[x];
+    complete[x] := false;
+    held[x] := false;
     for l: Link do
       for y: Die do
         if link_end[y][l].up then
           end_down(y, l);
         endif;
+        link_end[y][l].mark := false;
       endfor;
       joining[l] := false;
       empty_channel(x, l);
@@ -673,5 +711,5 @@ ruleset x: Die do
 endruleset;
 
 liveness "every flit is delivered or counted lost"
-  phase[A] = RUN & phase[B] = RUN &
+  complete[A] & complete[B] &
   forall d: Dest do sender[d].outstanding = 0 endforall;

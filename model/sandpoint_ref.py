@@ -18,6 +18,7 @@ RESET_CYCLES = 18          # 16-cycle reset and two synchronizer stages
 WIRE_CYCLES = 24           # TX buffer read to the far rxc port, shortest link
 CREDIT_CYCLES = 5          # TX buffer read to the sprayer's credit count
 EGRESS_CYCLES = 3          # pick to fout
+MARK_CYCLES = 64           # after the hold, a link that comes up still gets peer_restart
 MASK32 = 0xFFFFFFFF
 
 # word kinds and link states, coded as on the link and in LINK_STATUS
@@ -38,6 +39,7 @@ TOP_TARGET = 4
 # restart cases that earlier forms of the peer_restart rule got wrong
 FLAGGED = "flagged RESTART on a link without peer_restart"
 RAISED_IN_HOLD = "unflagged RESTART on a link raised during the hold"
+RAISED_AFTER_HOLD = "unflagged RESTART on a link raised just after the hold"
 LEFT_DOWN = "restart on a link left down through the previous one"
 
 # session is the sender's restart count, kept for the scoreboard and not carried by the link
@@ -189,7 +191,9 @@ class Die:
         # restart exchange, control words and sprayer
         self.synced, self.peer_restart, self.usable = [False] * LINKS, [False] * LINKS, [False] * LINKS
         self.every_link_rule, self.up_link_rule = [False] * LINKS, [False] * LINKS
-        self.holding = False
+        self.after_hold_rule = [False] * LINKS
+        self.done, self.holding, self.hold_end = False, False, None
+        self.restart_turn = [True] * LINKS
         self.acks_owed, self.control_due, self.credits = [0] * LINKS, [0] * LINKS, [0] * LINKS
         self.remap = [index % LINKS for index in range(BUCKETS)]
         self.rebuild, self.round_robin = BUCKETS, 0
@@ -214,7 +218,7 @@ class Die:
         return [entry[0].payload for entry in self.store if entry and self.live(entry[0].dest, entry[0].seq)]
 
     def restart_done(self):
-        return any(self.synced)
+        return self.done
 
     def fin_ready(self, now):
         return now >= self.ready_at
@@ -236,14 +240,17 @@ class Die:
     def link_up(self, link, now):
         self.credits[link] = EB_DEPTH
         self.control_due[link] = now
-        if self.restart_done():
-            self.synced[link] = True
+        self.restart_turn[link] = True
         if self.holding:
             self.peer_restart[link] = True
+        elif self.hold_end is not None and now - self.hold_end <= MARK_CYCLES:
+            self.peer_restart[link] = self.after_hold_rule[link] = True
 
     def link_down(self, link):
         self.credits[link] = self.acks_owed[link] = 0
+        self.synced[link] = False
         self.peer_restart[link] = self.every_link_rule[link] = self.up_link_rule[link] = False
+        self.after_hold_rule[link] = False
 
     # ARRIVALS
 
@@ -252,7 +259,9 @@ class Die:
             return
         if word.kind in (DATA, CONTROL):
             self.peer_restart[link] = self.every_link_rule[link] = self.up_link_rule[link] = False
-            self.holding = False
+            self.after_hold_rule[link] = False
+            if self.holding:
+                self.holding, self.hold_end = False, now
             if not self.synced[link]:
                 return
             self.board.take(self, word)
@@ -277,7 +286,9 @@ class Die:
                 if not self.peer_restart[link]:
                     self.harness.covered[FLAGGED] += 1
             elif self.peer_restart[link]:
-                if not self.up_link_rule[link]:
+                if self.after_hold_rule[link]:
+                    self.harness.covered[RAISED_AFTER_HOLD] += 1
+                elif not self.up_link_rule[link]:
                     self.harness.covered[RAISED_IN_HOLD] += 1
             else:
                 if self.every_link_rule[link]:
@@ -291,10 +302,11 @@ class Die:
                 self.peer_restart = [end.state == UP for end in self.ends]
                 self.up_link_rule = list(self.peer_restart)
                 self.every_link_rule = [True] * LINKS
-                self.holding = True
+                self.after_hold_rule = [False] * LINKS
+                self.holding, self.hold_end = True, None
 
         elif word.kind == RESTART_ACK:
-            self.synced[link] = True
+            self.synced[link] = self.done = True
 
     # ONE CORE CYCLE
 
@@ -385,7 +397,11 @@ class Die:
                 self.transmit(link, Word(RESTART_ACK, 0, 0, 0, 0), now, busy)
             elif now >= self.control_due[link]:
                 self.control_due[link] = now + CONTROL_PERIOD
-                if self.synced[link]:
+                # until its RESTART_ACK, a link of a die whose restart is complete alternates RESTART and CONTROL
+                turn = self.restart_turn[link]
+                if not self.synced[link]:
+                    self.restart_turn[link] = not turn
+                if self.synced[link] or self.restart_done() and not turn:
                     pointers = int.from_bytes(bytes(self.expected), "little")
                     self.transmit(link, Word(CONTROL, 1, 0, end.received, pointers, self.session), now, busy)
                 else:
@@ -749,7 +765,7 @@ SCENARIOS = {
     "slow link raised after the hold": Scenario(1 / 2000, latencies=(24, 70, 70, 70), events={
         3000: [("reset", 0)] + [("break", link) for link in range(LINKS)],
         3450: [("train", 0, 0, 64), ("train", 1, 0, 12), ("repair", 0), ("repair", 1)],
-        5000: [("repair", 2), ("repair", 3)]}, cases=(FLAGGED,)),
+        5000: [("repair", 2), ("repair", 3)]}, cases=(FLAGGED, RAISED_AFTER_HOLD)),
 
     # Die 1 is first up on the slow link 1 and sends on it before it restarts, and the near end comes up
     # after the restart of die 0 is complete.
@@ -805,12 +821,7 @@ def run_scenario(name, seed, cycles=14000, load=0.8):
 # LISTED MISSES
 # Scenarios that the restart rules of the specification do not yet survive. Each still runs; a listed miss that
 # fails is reported as a miss, and one that passes fails the self-test until it is taken off this list.
-LISTED_MISSES = {
-    "slow link raised after the hold": "a link raised after the far die's hold ends can still carry an unflagged "
-                                       "RESTART of the same restart, and the far die acts twice",
-    "far die first up on a slow link": "a CONTROL word sent before the far die's restart reaches a link that is "
-                                       "synchronized at once after the restart completes",
-}
+LISTED_MISSES = {}
 
 
 def main():

@@ -19,7 +19,6 @@ module ctrl_gen
 
   // restart state
   output logic [3:0]   synced,
-  output logic [3:0]   synced_now,       // also a link synchronized at once, in the cycle it comes up
   output logic         restart_done,     // our own restart is complete
   output logic         data_enable,      // restart_done and no hold: new data flits may be sent
   output logic         clear,            // the far die restarted
@@ -42,6 +41,9 @@ module ctrl_gen
   localparam logic [5:0] CONTROL_DUE = 6'd33;
   localparam logic [5:0] SINCE_MAX = 6'd63;
 
+  // After the hold ends, a link that comes up within this many cycles still gets peer_restart
+  localparam logic [6:0] MARK_CYCLES = 7'd64;
+
   // RESTART EXCHANGE
   logic [3:0] link_up_last;
   logic [3:0] link_rise;
@@ -49,39 +51,41 @@ module ctrl_gen
   logic [3:0] marked;
   logic       restart_event;
   logic       data_held;
+  logic [6:0] mark_left;
   logic       done_next;
   logic       held_next;
 
-  assign restart_done = synced != 4'd0;
   assign link_rise = link_up & ~link_up_last;
-  assign synced_now = synced | (link_rise & {4{restart_done}});
-  assign marked = peer_restart | (link_rise & {4{data_held}});
+  assign marked = peer_restart | (link_rise & {4{data_held | (mark_left != 7'd0)}});
   assign restart_event = (rx_restart & ~rx_restart_flagged & ~marked) != 4'd0;
   assign done_next = restart_done | (rx_restart_ack != 4'd0);
   assign held_next = restart_event | (data_held & (rx_traffic == 4'd0));
 
-  // A link that comes up after our own restart is complete carries no old words, so it is synchronized at
-  // once, and its first word may arrive in that same cycle. The hold after acting on the far die's restart
-  // plays no part in that.
+  // Every bring-up waits for its own RESTART_ACK, also after our restart is complete, because the far end may
+  // have sent words on the link before the far die acted on our restart. The ACK comes after those words.
   always_ff @(posedge clk) begin
     if (rst) begin
       link_up_last <= '0;
       synced <= '0;
+      restart_done <= 1'b0;
     end else begin
       link_up_last <= link_up;
-      synced <= synced_now | rx_restart_ack;
+      synced <= (synced | rx_restart_ack) & link_up;
+      restart_done <= done_next;
     end
   end
 
-  // Acting marks every link that is up, and every link that comes up while new data is held, so that an
-  // unflagged RESTART of the same restart still in flight on it changes nothing. A link counts as marked in
-  // the cycle it comes up, because its first word can arrive in that cycle. The first DATA or CONTROL word
-  // from the far die ends the hold. Acting wins over such a word in the same cycle, and the hold then waits
-  // for the next one.
+  // Acting marks every link that is up, and every link that comes up while new data is held or in the
+  // MARK_CYCLES after, so that an unflagged RESTART of the same restart still in flight on it changes nothing.
+  // A link that was in PROBE when the hold ended comes up within the difference of two link latencies. A link
+  // counts as marked in the cycle it comes up, because its first word can arrive in that cycle. The first DATA
+  // or CONTROL word from the far die ends the hold. Acting wins over such a word in the same cycle, and the
+  // hold then waits for the next one.
   always_ff @(posedge clk) begin
     if (rst) begin
       peer_restart <= '0;
       data_held <= 1'b0;
+      mark_left <= '0;
       data_enable <= 1'b0;
       clear <= 1'b0;
     end else begin
@@ -89,6 +93,13 @@ module ctrl_gen
         peer_restart <= link_up;
       end else begin
         peer_restart <= marked & ~rx_traffic & link_up;
+      end
+      if (restart_event) begin
+        mark_left <= '0;
+      end else if (data_held & ~held_next) begin
+        mark_left <= MARK_CYCLES;
+      end else if (mark_left != 7'd0) begin
+        mark_left <= mark_left - 7'd1;
       end
       data_held <= held_next;
       data_enable <= done_next & ~held_next;
@@ -100,6 +111,7 @@ module ctrl_gen
   logic [1:0] slot;
   logic [5:0] since [LINKS];
   logic [3:0] periodic;
+  logic [3:0] restart_turn;
   logic [1:0] acks_owed [LINKS];
   logic [7:0] received [LINKS];
 
@@ -115,12 +127,17 @@ module ctrl_gen
     logic ack_first;
     logic ack_sent;
     logic periodic_sent;
+    logic send_restart;
 
     assign ack_first = acks_owed[l] != 2'd0;
     assign ack_sent = ctrl_sent[l] & ack_first;
     assign periodic_sent = ctrl_sent[l] & ~ack_first;
     assign ctrl_request[l] = link_up[l] & (ack_first | periodic[l]);
-    assign ctrl_kind[3*l +: 3] = ack_first ? KIND_RESTART_ACK : (synced[l] ? KIND_CONTROL : KIND_RESTART);
+    // Until its RESTART_ACK arrives, a link of a die whose restart is complete alternates RESTART with CONTROL,
+    // starting with RESTART. The ACK needs a round trip, and on a slow link the far end's control timeout would
+    // expire if only RESTART words arrived meanwhile.
+    assign send_restart = ~synced[l] & (~restart_done | restart_turn[l]);
+    assign ctrl_kind[3*l +: 3] = ack_first ? KIND_RESTART_ACK : (send_restart ? KIND_RESTART : KIND_CONTROL);
     assign rx_count[8*l +: 8] = received[l];
 
     // Every RESTART is answered by exactly one RESTART_ACK. Owed answers are kept in a small count, because
@@ -129,8 +146,12 @@ module ctrl_gen
       if (rst | ~link_up[l]) begin
         since[l] <= SINCE_MAX;
         periodic[l] <= 1'b0;
+        restart_turn[l] <= 1'b1;
         acks_owed[l] <= '0;
       end else begin
+        if (periodic_sent) begin
+          restart_turn[l] <= ~restart_turn[l];
+        end
         if (periodic_sent) begin
           since[l] <= '0;
         end else if (since[l] != SINCE_MAX) begin

@@ -273,7 +273,6 @@ module sandpoint
   logic         send_resend;
   logic [1:0]   send_link;
   logic [3:0]   synced;
-  logic [3:0]   synced_now;
   logic         restart_done;
   logic         data_enable;
   logic         clear;
@@ -405,12 +404,12 @@ module sandpoint
 
     assign kind = rxc_word[l][KIND_MSB:KIND_LSB];
     assign rx_data[l] = rxc_valid[l] & (kind == KIND_DATA);
-    assign rx_control[l] = rxc_valid[l] & (kind == KIND_CONTROL) & synced_now[l];
+    assign rx_control[l] = rxc_valid[l] & (kind == KIND_CONTROL) & synced[l];
     assign rx_traffic[l] = rxc_valid[l] & ((kind == KIND_DATA) | (kind == KIND_CONTROL));
     assign rx_restart[l] = rxc_valid[l] & (kind == KIND_RESTART);
     assign rx_restart_flagged[l] = rx_restart[l] & rxc_word[l][FLAG_BIT];
     assign rx_restart_ack[l] = rxc_valid[l] & (kind == KIND_RESTART_ACK);
-    assign arr_valid[l] = rx_data[l] & synced_now[l];
+    assign arr_valid[l] = rx_data[l] & synced[l];
     assign rx_payload[128*l +: 128] = rxc_word[l][127:0];
   end
 
@@ -427,7 +426,6 @@ module sandpoint
     .rx_restart_ack     (rx_restart_ack),
     .rx_payload         (rx_payload),
     .synced             (synced),
-    .synced_now         (synced_now),
     .restart_done       (restart_done),
     .data_enable        (data_enable),
     .clear              (clear),
