@@ -48,7 +48,9 @@ First review
      - serious
      - When a destination's acknowledged pointer stands still for ``RESEND_TIMEOUT`` with flits in flight, the
        entry at the pointer is sent again on a usable link, and the link stays up.
-     - ``+test=crc``, message model
+     - ``+test=crc``, message model, ``+test=far_reset`` (a flit that holds its sequence at the sprayer for
+       longer than ``RESEND_TIMEOUT`` with every link masked or down, its entry still holding the flit of the
+       same sequence from before a restart)
    * - 5
      - A ready signal from the mesh stop arrives 380 ps into the cycle about 250 um from the pick. It must be
        registered, and by then three flits are past the pick.
@@ -140,7 +142,9 @@ A second check of the revised plan found six more cases. Their fixes are rules o
      - The far die answers each RESTART with a RESTART_ACK on the same link. The restarting die drops DATA and
        CONTROL on a link until its acknowledgement arrives. ``peer_restart`` stops a stream of RESTART words
        from restarting the far die twice.
-     - message model, ``+test=far_reset``, ``+test=restart``
+     - message model, ``+test=far_reset`` (an unflagged RESTART that reaches a slow link after the hold has
+       ended, LOST_FLITS unchanged), ``+test=restart`` (CONTROL words sent before the far die acted that reach a
+       slow link after our restart is complete)
    * - 15
      - The far die stops, and with it the forwarded clock. An rx reset has no effect without the clock, and the
        RX buffer's write pointer keeps its old value. When the clock returns, words from before the failure are

@@ -22,6 +22,7 @@ module far_die (
   } wire_word_t;
 
   // SETTINGS, IN CORE CYCLES OF THIS DIE
+  localparam int MARK_CYCLES = 64;           // after the hold ends, a link that comes up still gets peer_restart
   real         core_ns = 0.941;
   int unsigned ctrl_timeout = 256;
   int unsigned ack_timeout = 1024;
@@ -59,6 +60,7 @@ module far_die (
   int          freeze_add [4];               // freeze the count at (words from the dut + add) ^ flip
   logic [7:0]  freeze_flip [4];
   bit          freeze_arm [4];               // at the next CONTROL from the dut
+  real         held_ns [16];                 // since then a flit for this destination waits at the sprayer
 
   // LINK STATE
   link_state_t state [4];
@@ -93,6 +95,8 @@ module far_die (
   bit          peer_restart [4];
   bit          restart_done;
   bit          data_held;                    // after acting on the dut's restart, until it is heard
+  real         hold_end_ns;                  // the word that ended the hold arrived
+  bit          restart_turn [4];             // the next slot of an unsynchronized link sends RESTART
   bit          last_training [4];
   logic [3:0]  last_train_index [4];
 
@@ -154,8 +158,20 @@ module far_die (
   longint       stall_resends;                 // own resends after a stalled pointer
   longint       dut_words [4];                 // DATA, CONTROL, RESTART and RESTART_ACK from the dut
 
+  // RESTART RACES AT THE DUT'S PINS
+  // Times are those at which a word leaves the pipe for the dut. The first word launched in an UP session
+  // follows the flagged PROBE words, so it marks when the dut's end of the link comes up.
+  real          session_ns;                    // this die's last reset
+  real          traffic_wire_ns;               // first DATA or CONTROL since then: ends the dut's hold
+  real          up_wire_ns [4];
+  longint       late_restarts;                 // unflagged RESTART on a link whose dut end came up after that
+  int unsigned  before_action [4];             // words in the pipe when this die acted on the dut's restart
+  real          ack_wire_ns;                   // first RESTART_ACK after acting: completes the dut's restart
+  longint       stale_words;                   // DATA or CONTROL sent before acting, on a link up after that
+
   // WIRE
   logic [159:0] out_pipe [4][$];
+  real          out_launch_ns [4][$];        // launch time, or -1 outside UP
   wire_word_t   in_pipe [4][$];
   logic [159:0] history [4][4];
 
@@ -167,11 +183,15 @@ module far_die (
     round_robin = 0;
     lost_flits = 0;
     resends = 0;
+    late_restarts = 0;
+    stale_words = 0;
+    ack_wire_ns = -1.0;
     restarts = 0;
     copies = 0;
     stall_resends = 0;
     for (int d = 0; d < 16; d++) begin
       watch_copy_ns[d] = 0.0;
+      held_ns[d] = -1.0;
     end
     for (int link = 0; link < 4; link++) begin
       freeze_add[link] = 0;
@@ -182,6 +202,8 @@ module far_die (
       link_down_ns[link] = -1.0e9;
       wire_count[link] = 0;
       wire_floor[link] = 0;
+      before_action[link] = 0;
+      up_wire_ns[link] = -1.0;
       dut_words[link] = 0;
       latency_out[link] = 2;
       latency_in[link] = 2;
@@ -244,6 +266,7 @@ module far_die (
     pending_acks[link] = 0;
     synced[link] = 1'b0;
     peer_restart[link] = 1'b0;
+    restart_turn[link] = 1'b1;
     last_training[link] = 1'b0;
     forced[link].delete();
     cadence_valid[link] = 1'b0;
@@ -287,6 +310,9 @@ module far_die (
     end
     restart_done = 1'b0;
     data_held = 1'b0;
+    hold_end_ns = -1.0e9;
+    traffic_wire_ns = -1.0;
+    session_ns = $realtime;
     clear_flows();
   endfunction
 
@@ -367,7 +393,8 @@ module far_die (
 
   function automatic void enter_up(int link);
     if (trace) begin
-      $display("NOTE %0.1f ns far die link %0d: UP, synchronized %0d", $realtime, link, restart_done);
+      $display("NOTE %0.1f ns far die link %0d: UP, restart complete %0d, peer restart %0d", $realtime, link,
+               restart_done, data_held || $realtime - hold_end_ns <= MARK_CYCLES * core_ns);
     end
     state[link] = LINK_UP;
     up_since_ns[link] = $realtime;
@@ -376,8 +403,9 @@ module far_die (
     acked_count[link] = sent_count[link];
     since_ctrl[link] = control_every[link];
     crc_error_ns[link].delete();
-    synced[link] = restart_done;
-    peer_restart[link] = data_held;
+    synced[link] = 1'b0;
+    restart_turn[link] = 1'b1;
+    peer_restart[link] = data_held || $realtime - hold_end_ns <= MARK_CYCLES * core_ns;
     ptr_valid[link] = 1'b0;
     count_session[link] = 1'b0;
     dut_down_ns[link] = -1.0;
@@ -461,6 +489,11 @@ module far_die (
     ingress_board.drop_lossable();
     clear_flows();
     data_held = 1'b1;
+    hold_end_ns = -1.0e9;
+    ack_wire_ns = -1.0;
+    for (int other = 0; other < 4; other++) begin
+      before_action[other] = out_pipe[other].size();
+    end
     for (int other = 0; other < 4; other++) begin
       peer_restart[other] = state[other] == LINK_UP;
     end
@@ -597,7 +630,10 @@ module far_die (
       return;
     end
     earliest = report_ns[dest][seq];
-    if (!first_resent[dest][seq] && first_ns[dest][seq] - copy_lag(first_link) > earliest) begin
+    // A flit held at the sprayer has its sequence, so its stall timer runs from then and not from the send
+    if (held_ns[dest] >= 0.0) begin
+      earliest = held_ns[dest] > earliest ? held_ns[dest] : earliest;
+    end else if (!first_resent[dest][seq] && first_ns[dest][seq] - copy_lag(first_link) > earliest) begin
       earliest = first_ns[dest][seq] - copy_lag(first_link);
     end
     if ($realtime < earliest + (dut_resend_timeout - 5) * core_ns) begin
@@ -741,10 +777,12 @@ module far_die (
     end
     if (since_ctrl[link] >= control_every[link] - 1) begin
       since_ctrl[link] = 0;
-      if (!synced[link]) begin
+      if (!synced[link] && (!restart_done || restart_turn[link])) begin
+        restart_turn[link] = 1'b0;
         sent_count[link]++;
         return link_word(KIND_RESTART, restart_done, '0, '0, '0);
       end
+      restart_turn[link] = 1'b1;
       if (!hold_control[link]) begin
         if (freeze_count[link] && freeze_ns[link] < 0.0) begin
           freeze_ns[link] = $realtime;
@@ -800,9 +838,11 @@ module far_die (
     end
     // A latency is changed only while its link is killed, since the pipe sends zeros while it fills.
     out_pipe[link].push_back(word);
+    out_launch_ns[link].push_back(state[link] == LINK_UP && !in_reset ? $realtime : -1.0);
     sent = '0;
     while (out_pipe[link].size() > latency_out[link]) begin
       sent = out_pipe[link].pop_front();
+      note_wire(link, sent, out_launch_ns[link].pop_front());
     end
     if (!kill[link] && counted(sent)) begin
       count_mark_t mark;
@@ -825,6 +865,47 @@ module far_die (
       word = '0;
     end
     return word;
+  endfunction
+
+  function automatic void note_wire(int link, logic [159:0] word, real launched_ns);
+    bit         early;
+    bit         session;
+    logic [2:0] kind;
+    early = before_action[link] > 0;
+    if (early) begin
+      before_action[link]--;
+    end
+    if (kill[link] || launched_ns < 0.0 || !crc_good(word)) begin
+      return;
+    end
+    session = launched_ns > session_ns;
+    if (launched_ns >= up_since_ns[link] && up_wire_ns[link] < up_since_ns[link]) begin
+      up_wire_ns[link] = $realtime;
+    end
+    kind = word[143:141];
+    if (kind == KIND_DATA || kind == KIND_CONTROL) begin
+      if (session && traffic_wire_ns < 0.0) begin
+        traffic_wire_ns = $realtime;
+      end
+      if (early && ack_wire_ns >= 0.0 && up_wire_ns[link] > ack_wire_ns + 5.0) begin
+        stale_words++;
+        if (trace) begin
+          $display("NOTE %0.1f ns far die link %0d: %s sent before acting, on a link that came up at the dut %s",
+                   $realtime, link, kind == KIND_DATA ? "DATA" : "CONTROL",
+                   $sformatf("%0.1f ns after the RESTART_ACK that completed its restart",
+                             up_wire_ns[link] - ack_wire_ns));
+        end
+      end
+    end else if (kind == KIND_RESTART && !word[140] && session && traffic_wire_ns >= 0.0 &&
+                 up_wire_ns[link] > traffic_wire_ns + 5.0) begin
+      late_restarts++;
+      if (trace) begin
+        $display("NOTE %0.1f ns far die link %0d: unflagged RESTART on a link that came up at the dut %0.1f ns %s",
+                 $realtime, link, up_wire_ns[link] - traffic_wire_ns, "after the word that ended its hold");
+      end
+    end else if (kind == KIND_RESTART_ACK && !early && ack_wire_ns < 0.0) begin
+      ack_wire_ns = $realtime;
+    end
   endfunction
 
   // RECEIVE
@@ -855,6 +936,12 @@ module far_die (
       check_copy(link, dest, seq);
     end
     note_arrival(link, dest, seq, word[140]);
+    // The dut's window ends 16 past a pointer that this die sent, so a flit ahead of it shows a stale pointer
+    if (8'(seq - expected[dest]) >= 16 && 8'(seq - expected[dest]) < 128) begin
+      bench_error($sformatf("far die: DATA dest %0d seq %0d on link %0d, %0d ahead of the expected sequence", dest,
+                            seq, link, 8'(seq - expected[dest])));
+      return;
+    end
     if (8'(seq - expected[dest]) >= 16) begin
       return;
     end
@@ -883,6 +970,16 @@ module far_die (
       end
     end else if (word[140:0] != '0) begin
       bench_error($sformatf("far die: %s word on link %0d has fields set: %h", kind_name, link, word[143:0]));
+    end
+  endfunction
+
+  // A DATA or CONTROL word ends the hold and clears the link's mark, also on a link that drops it as not yet
+  // synchronized.
+  function automatic void end_hold(int link);
+    peer_restart[link] = 1'b0;
+    if (data_held) begin
+      data_held = 1'b0;
+      hold_end_ns = $realtime;
     end
   endfunction
 
@@ -943,8 +1040,7 @@ module far_die (
           ack_moved_ns[link] = $realtime;
         end
         rx_count[link]++;
-        peer_restart[link] = 1'b0;
-        data_held = 1'b0;
+        end_hold(link);
         if (synced[link]) begin
           if (fresh(link)) begin
             dut_restart_expected = 1'b0;
@@ -956,8 +1052,7 @@ module far_die (
       KIND_DATA: begin
         data_heard[link]++;
         rx_count[link]++;
-        peer_restart[link] = 1'b0;
-        data_held = 1'b0;
+        end_hold(link);
         if (synced[link]) begin
           if (fresh(link)) begin
             dut_restart_expected = 1'b0;
@@ -981,6 +1076,9 @@ module far_die (
         rx_count[link]++;
         synced[link] = 1'b1;
         if (!restart_done) begin
+          for (int other = 0; other < 4; other++) begin
+            restart_turn[other] = 1'b1;
+          end
           // The dut dropped its in-flight flits and cleared its banks before it answered. Every flit it took so
           // far may be lost, and LOST_FLITS bounds how many. Old flits of this die can no longer come out.
           ingress_board.mark_lossable();

@@ -433,6 +433,7 @@ module sandpoint_tb;
   task automatic quiet_check(string what);
     logic [3:0]  links;
     logic [31:0] words [4];
+    logic [31:0] timeouts [4];
     real         settled;
     real         lag;
     int          waited;
@@ -441,6 +442,13 @@ module sandpoint_tb;
     for (int link = 0; link < 4; link++) begin
       if (u_far.link_ready(link) && u_far.synced[link]) begin
         links[link] = 1'b1;
+      end
+    end
+    // With a slow link the silence outlasts CTRL_TIMEOUT, so the timeout is raised until CONTROL words flow again
+    for (int link = 0; link < 4; link++) begin
+      if (links[link]) begin
+        read_reg(link, REG_CTRL_TIMEOUT, timeouts[link]);
+        write_reg(link, REG_CTRL_TIMEOUT, 32'd1024);
         u_far.since_ctrl[link] = u_far.control_every[link];
       end
     end
@@ -483,6 +491,12 @@ module sandpoint_tb;
       end else if (first_session[link] && u_far.count_last[link] != words[link][7:0]) begin
         bench_error($sformatf("%s: WORDS_RECEIVED of link %0d is %0d, its CONTROL words count %0d", what, link,
                               words[link], u_far.count_last[link]));
+      end
+    end
+    cycles(200);
+    for (int link = 0; link < 4; link++) begin
+      if (links[link]) begin
+        write_reg(link, REG_CTRL_TIMEOUT, timeouts[link]);
       end
     end
   endtask

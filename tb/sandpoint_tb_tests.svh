@@ -655,6 +655,149 @@ task automatic test_far_reset();
   end
   check_status_links(4'hF, "far die reset with a slow link");
   check_counters("far_reset");
+
+  late_restart_sweep();
+  drain(4000, "late RESTART");
+  check_counters("late RESTART");
+
+  held_at_sprayer();
+  drain(3000, "held at the sprayer");
+  check_counters("held at the sprayer");
+endtask
+
+// LATE UNFLAGGED RESTART FROM THE FAR DIE
+// Link 3 is slow from the far die to the dut and the others fast. Its far end comes up well before the dut's
+// end, and its first RESTART, still unflagged, reaches the dut only after a CONTROL word on a fast link has
+// ended the dut's hold. The dut must act on the far die's restart once. Every flit of the dut is acknowledged
+// before each far die reset and new flits are offered only once every link is down, so that action drops
+// nothing and LOST_FLITS must not move at all: a second action would drop the flits sent since the hold ended.
+// Each step gives link 3 another latency, within the specification's range of link latencies.
+task automatic wait_status_down(int timeout, string what);
+  logic [31:0] value;
+  int          waited;
+  waited = 0;
+  do begin
+    cycles(10);
+    waited += 10;
+    read_reg(TOP, REG_STATUS, value);
+  end while (value[3:0] != 4'h0 && waited < timeout);
+  if (value[3:0] != 4'h0) begin
+    bench_error($sformatf("%s: STATUS is %h %0d cycles after every link was taken down", what, value, waited));
+  end
+endtask
+
+task automatic late_restart_sweep();
+  logic [31:0] lost_before;
+  logic [31:0] lost_after;
+  longint      late_before;
+  late_before = u_far.late_restarts;
+  for (int step = 0; step < 6; step++) begin
+    set_traffic(0, 1000);
+    wait_taken(2000, "before the far die reset");
+    read_reg(TOP, REG_LOST_FLITS, lost_before);
+    for (int link = 0; link < 3; link++) begin
+      set_latency(link, 2, 5);
+    end
+    set_latency(3, 12 + 2 * step, 5);
+    far_reset(30.0 + 0.7 * step);
+    wait_status_down(1500, "late RESTART");
+    set_traffic(1000, 1000);
+    recover(6000, $sformatf("far die reset, link 3 latency %0d words", 12 + 2 * step));
+    cycles(600);
+    read_reg(TOP, REG_LOST_FLITS, lost_after);
+    if (lost_after != lost_before) begin
+      bench_error($sformatf("late RESTART: LOST_FLITS moved from %0d to %0d with no flit in flight at the reset",
+                            lost_before, lost_after));
+    end
+  end
+  $display("NOTE late RESTART: %0d unflagged RESTART words reached the dut after its hold ended",
+           u_far.late_restarts - late_before);
+  if (u_far.late_restarts == late_before) begin
+    bench_error("late RESTART: no unflagged RESTART reached the dut after its hold ended, the case was not made");
+  end
+endtask
+
+// FLITS HELD AT THE SPRAYER
+// A flit takes its sequence at the tagger and then waits at the sprayer until a usable link has a credit. Two
+// destinations first leave their flit of sequence 5 in the in-flight store, then the far die restarts, and a new
+// flit takes sequence 5 again and waits at the sprayer for longer than RESEND_TIMEOUT: once with every link
+// masked and once with every link down. A resend that read the entry before the new flit was written would send
+// the old flit, which the far die now expects as sequence 5. A first far die reset starts both destinations at 0.
+localparam int HELD_SEQ = 5;
+localparam int HELD_MASKED = 9;
+localparam int HELD_DOWN = 12;
+
+task automatic send_flits(int dest, int count);
+  for (int i = 0; i < count; i++) begin
+    u_mesh.data_queue.push_back(data_flit(4'(dest), ingress_board.take_serial(dest), ORIGIN_MESH, rng.bits128()));
+  end
+endtask
+
+// The far die's next CONTROL words then carry the pointers back, one spacing and both pipes later
+task automatic wait_taken(int timeout, string what);
+  int waited;
+  waited = 0;
+  while ((u_mesh.data_queue.size() > 0 || ingress_board.outstanding() > 0) && waited < timeout) begin
+    cycles(4);
+    waited += 4;
+  end
+  if (u_mesh.data_queue.size() > 0 || ingress_board.outstanding() > 0) begin
+    bench_error($sformatf("%s: %0d flits not delivered to the far die after %0d cycles, first %s", what,
+                          ingress_board.outstanding() + u_mesh.data_queue.size(), waited,
+                          ingress_board.first_outstanding()));
+  end
+  cycles(150);
+endtask
+
+function automatic longint far_data_heard();
+  return u_far.data_heard[0] + u_far.data_heard[1] + u_far.data_heard[2] + u_far.data_heard[3];
+endfunction
+
+task automatic held_at_sprayer();
+  longint heard_before;
+  set_traffic(0, 0);
+  far_reset(30.0);
+  recover(5000, "far die reset for the held flits");
+  send_flits(HELD_MASKED, HELD_SEQ + 1);
+  send_flits(HELD_DOWN, HELD_SEQ + 1);
+  wait_taken(2000, "held flits, before the restart");
+  far_reset(30.0);
+  recover(5000, "far die reset before the held flits");
+  send_flits(HELD_MASKED, HELD_SEQ);
+  send_flits(HELD_DOWN, HELD_SEQ);
+  wait_taken(2000, "held flits, after the restart");
+
+  // every link masked, CONTROL words still flowing
+  set_link_mask(4'h0);
+  heard_before = far_data_heard();
+  u_far.held_ns[HELD_MASKED] = $realtime;
+  send_flits(HELD_MASKED, 1);
+  cycles(u_far.dut_resend_timeout + 100);
+  if (far_data_heard() != heard_before) begin
+    bench_error($sformatf("held flit: %0d DATA words from the dut with every link masked",
+                          far_data_heard() - heard_before));
+  end
+  set_link_mask(4'hF);
+  wait_taken(2000, "held with every link masked");
+  $display("NOTE held flit: %0d resent copies at the far die after every link was masked", u_far.copies);
+  u_far.held_ns[HELD_MASKED] = -1.0;
+
+  // every link down
+  disturb(4'hF);
+  for (int link = 0; link < 4; link++) begin
+    u_far.kill[link] = 1'b1;
+  end
+  wait_status_down(1500, "held flit");
+  u_far.held_ns[HELD_DOWN] = $realtime;
+  send_flits(HELD_DOWN, 1);
+  cycles(u_far.dut_resend_timeout + 100);
+  for (int link = 0; link < 4; link++) begin
+    u_far.kill[link] = 1'b0;
+  end
+  recover(5000, "held with every link down");
+  wait_taken(2000, "held with every link down");
+  $display("NOTE held flit: %0d resent copies at the far die after every link was down", u_far.copies);
+  u_far.held_ns[HELD_DOWN] = -1.0;
 endtask
 
 // DUT CORE RESET CASES
@@ -702,6 +845,9 @@ task automatic test_restart();
                           u_far.restarts - restarts));
   end
 
+  stale_word_sweep();
+  set_traffic(1000, 1000);
+
   // Core reset with the mesh stop running and egress credits in bursts: both directions must resynchronize.
   u_mesh.drain = DRAIN_BURSTS;
   cycles(300);
@@ -730,6 +876,79 @@ task automatic test_restart();
   if (u_mesh.granted + u_mesh.to_grant + u_mesh.occupancy != u_mesh.capacity) begin
     bench_error($sformatf("restart: %0d egress credits granted, %0d to grant and %0d flits held, for a buffer of %0d",
                           u_mesh.granted, u_mesh.to_grant, u_mesh.occupancy, u_mesh.capacity));
+  end
+endtask
+
+// STALE WORDS AFTER OUR RESTART
+// Links 0 to 2 are slow from the dut to the far die (about 64 cycles one way), and link 3 from the far die to the
+// dut (about 64 to 82 cycles). After a core reset of the dut the far end of link 3 can then come up before our
+// RESTART reaches the far die, and the dut's end only after the RESTART_ACK has come back on a fast link and
+// completed our restart. The far die sends CONTROL every 4 words on link 3, so that one with the pointers of the
+// old session falls between the two and must be dropped at the dut. Each step gives link 3 another latency. To
+// make a stale pointer visible, one destination leaves 1 flit acknowledged in the old session, its first flit of
+// the new session is lost on the way, and it alone then sends at full rate. A pointer of 1 taken from the old
+// session would free the lost flit's entry, so the flit would never be sent again and the dut's window would move
+// past the far die's.
+task automatic stale_word_sweep();
+  longint stale_before;
+  int     dest;
+  int     fast_in;
+  int     slow_out;
+  int     slow_in;
+  int     slow_step;
+  if (!$value$plusargs("stale_fast_in=%d", fast_in)) begin
+    fast_in = 20;
+  end
+  if (!$value$plusargs("stale_slow_out=%d", slow_out)) begin
+    slow_out = 16;
+  end
+  if (!$value$plusargs("stale_slow_in=%d", slow_in)) begin
+    slow_in = 10;
+  end
+  if (!$value$plusargs("stale_step=%d", slow_step)) begin
+    slow_step = 1;
+  end
+  stale_before = u_far.stale_words;
+  disturb(4'hF);
+  for (int link = 0; link < 4; link++) begin
+    u_far.kill[link] = 1'b1;
+  end
+  cycles(400);
+  for (int link = 0; link < 3; link++) begin
+    set_latency(link, 2, fast_in);
+  end
+  set_latency(3, slow_out, slow_in);
+  u_far.control_every[3] = 4;
+  for (int link = 0; link < 4; link++) begin
+    u_far.kill[link] = 1'b0;
+  end
+  recover(5000, "link 3 slow towards the dut");
+  for (int step = 0; step < 8; step++) begin
+    dest = 2 + step;
+    set_traffic(0, 0);
+    send_flits(dest, 1);
+    wait_taken(2000, "stale words, old session");
+    u_mesh.set_dest_mask(16'(1 << dest));
+    disturb(4'hF);
+    set_latency(3, slow_out + slow_step * step, slow_in);
+    core_reset_mid_traffic(20 + step);
+    u_far.lose_dests[dest] = 1'b1;
+    set_traffic(1000, 0);
+    recover(6000, $sformatf("stale words, step %0d", step));
+    cycles(400);
+    if (u_far.lose_dests[dest]) begin
+      bench_error($sformatf("stale words: no flit for dest %0d reached the far die after the restart", dest));
+      u_far.lose_dests[dest] = 1'b0;
+    end
+    set_traffic(0, 0);
+    wait_taken(2000, $sformatf("stale words, step %0d", step));
+    u_mesh.set_dest_mask(16'hFFFF);
+  end
+  u_far.control_every[3] = 15;
+  $display("NOTE stale words: %0d DATA or CONTROL words sent before the far die acted reached the dut after %s",
+           u_far.stale_words - stale_before, "its restart was complete");
+  if (u_far.stale_words == stale_before) begin
+    bench_error("stale words: no word from before the far die acted reached the dut late, the case was not made");
   end
 endtask
 
