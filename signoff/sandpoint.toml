@@ -33,3 +33,27 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL declares the scan ports and ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to the next; they are transparent only in shift"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "asynchronous reset pin into the top's core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n*"]
+to = ["u_link*.core_rst_n", "u_link*.tx_rst_n", "u_link*.rx_rst_n"]
+reason = "raw reset pins into the partitions, where each reaches only its own reset synchronizer (the partition's crossings check passes on this)"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup*", "u_link*.scan_out"]
+to = ["u_link*.scan_in", "scan_out"]
+reason = "scan chain hand-offs; they carry data only in shift, where every register runs on scan_clk"

@@ -1,3 +1,57 @@
+# DANGLING BUFFERS
+# The scan stitch rewires nets that the timing-driven placement had already buffered, which can leave a
+# buffer with no driver or no load. Such buffers are removed until none is left.
+proc dangling_buffers {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        set driven 0
+        set loaded 0
+        if {$input ne "NULL"} {
+            set driven [expr {[llength [$input getBTerms]] > 0}]
+            foreach iterm [$input getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driven 1
+                }
+            }
+        }
+        if {$output ne "NULL"} {
+            set loaded [expr {[llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1}]
+        }
+        if {!$driven || !$loaded} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+set removed 0
+set dangling [dangling_buffers [ord::get_db_block]]
+while {[llength $dangling]} {
+    foreach inst $dangling {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend nets [$iterm getNet]
+            }
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        incr removed
+    }
+    set dangling [dangling_buffers [ord::get_db_block]]
+}
+utl::info FLW 960 "Removed $removed dangling buffers."
+
 # SUPPLY CONNECTIONS
 # Buffers that repair added after the grid was built have no supply pins connected until this runs.
 global_connect
