@@ -7,21 +7,32 @@ include flow/flow.mk
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
 
-.PHONY: test bench-link bench-top early-link early-top refmodel model pictures
+.PHONY: test test-benches test-flows bench-link bench-top early-link early-top refmodel model pictures
 
 # CI
-# The README's test command: benches and mutants at both levels, the reference model's self-test, the
+# The README's test command: benches, mutants and coverage at both levels, the reference model's self-test, the
 # partition through placement with its floorplan checks, and the early sign-off of both levels.
-test: bench-link bench-top refmodel ci-flow early-link early-top
+# The benches and the flow run side by side, and the target fails if either does.
+test:
+	benches=0; flows=0; \
+	$(MAKE) --no-print-directory test-benches & pid=$$!; \
+	$(MAKE) --no-print-directory test-flows || flows=$$?; \
+	wait $$pid || benches=$$?; \
+	echo "make test: benches exit $$benches, flows exit $$flows"; \
+	[ $$benches -eq 0 ] && [ $$flows -eq 0 ]
+
+test-benches: bench-link bench-top refmodel
+
+test-flows: ci-flow early-link early-top
 
 # CI synthesizes the top against the partition's views from its placed database.
-test early-top: VIEW_STAGE = 3_place
+test-flows early-top: VIEW_STAGE = 3_place
 
 bench-link:
-	signoff run signoff/sandpoint_link.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench_link
+	signoff run signoff/sandpoint_link.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/bench_link
 
 bench-top:
-	signoff run signoff/sandpoint.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench_top
+	signoff run signoff/sandpoint.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/bench_top
 
 early-link: ci-flow
 	signoff run signoff/sandpoint_link.toml --early $(LINK_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early_link

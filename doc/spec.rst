@@ -571,6 +571,10 @@ placement confirms it, see runs/.
 Top
 ~~~
 
+The RTL is frozen at the RTL of commit f6140fa, and with it the top's outline: a die of 400.032 x 200.07 um
+(core 1.08 to 398.952 by 1.08 to 198.99 um), 2:1 with the long side north. A later RTL change needs a reason from
+a report, a review or a failing test.
+
 The top is about 400 x 200 um, 2:1 with the long side north. Its width comes from the north edge and its height
 from a partition above an 84 um SRAM.
 

@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one run of a level's flow. Slacks are at the slow corner with ideal clocks, OCV derates and the
-specification's uncertainty, before any repair after the tree. Hold, overflow and DRC need a routed database and
-have not been reached yet.
+Each row is one run of a level's flow. For runs that stopped at placement, slacks are at the slow corner with
+ideal clocks, OCV derates and the specification's uncertainty, before any repair after the tree. For routed runs
+they are sign-off's worst slacks over every mode and corner, on extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +104,87 @@ have not been reached yet.
      - 41,582
      - 6,681
      - placement.rst
+   * - L4
+     - partition
+     - 41860cf
+     - GDS, sign-off
+     - +8.2
+     - 0
+     - -55.9 (shift SS)
+     - 0
+     - 0
+     - 21,947
+     - 3,556
+     - partition_route.rst
+   * - L5
+     - partition
+     - a0b1b7c (before the shift-hold SDC)
+     - GDS, sign-off
+     - +9.0
+     - 0
+     - -31.5 (shift SS)
+     - 0
+     - 0
+     - 21,920
+     - 3,544
+     - partition_route.rst
+   * - L6
+     - partition
+     - a0b1b7c
+     - GDS, SIGNOFF PASS
+     - +9.2
+     - 0
+     - +3.1 (shift FF)
+     - 0
+     - 0
+     - 22,289
+     - 3,570
+     - partition_route.rst
+   * - T5
+     - top
+     - 41860cf
+     - tree stage, stopped (RSZ-0060)
+     - +46 after repair
+     - 0
+     - -76 left
+     - not reached
+     - not reached
+     - about 52,000
+     - not recorded
+     - top_tree.rst
+   * - T6
+     - top
+     - a0b1b7c
+     - global route, stopped (SRAMs below clock gates)
+     - +0.1 after repair
+     - 0
+     - met at the tree stage
+     - overflow (not recorded)
+     - not reached
+     - about 53,000
+     - not recorded
+     - top_tree.rst
+   * - T7
+     - top
+     - 6388933 with f6140fa RTL
+     - global route, stopped (PHY port buffers)
+     - +0.3 after repair
+     - 0
+     - -173 left
+     - overflow at the north edge
+     - not reached
+     - not recorded
+     - not recorded
+     - top_tree.rst
+   * - T8
+     - top
+     - 2f87a19 with f6140fa RTL
+     - tree stage, stopped (DPL-0036)
+     - +29.9 at placement
+     - 0
+     - 12,679 hold buffers
+     - not reached
+     - not reached
+     - 41,161 at placement
+     - 6,683 at placement
+     - top_tree.rst

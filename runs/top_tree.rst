@@ -41,3 +41,38 @@ before the free registers' median, which also takes about 15,000 ps off the tota
 because the longer wire was not in the estimate.
 
 Nothing of T5 or T6 reached routing; their figures are not in the README.
+
+Run T7 (commit 6388933, RTL of f6140fa)
+---------------------------------------
+
+The SRAMs now sat on free clock nets, but the two bank 0 SRAMs shared one far leaf, and the hold repair stopped
+at -172.9 ps (``RSZ-0064``, 1,796 buffers) with the worst at ``u_bank0.u_data.g_wide.u_macro/wd_in[58]``::
+
+    104.53  647.19 ^ clkbuf_leaf_25_clk_regs/Y (BUFx8_ASAP7_75t_L)
+     85.00  732.19 ^ u_bank0.u_data.g_wide.u_macro/clk (fakeram_256x128)
+
+Each SRAM now gets a clock buffer of its own next to its pin. Global routing then overflowed at the north edge::
+
+    violation type: Horizontal congestion
+        srcs: net:rx_data1[99] net:rx_data1[97] ... net:net295 net:net340
+        comment: capacity:25 usage:26 overflow:1
+        bbox = (108.3000, 199.5000) - (108.8700, 200.0700)
+
+The flow's port buffers for the 1,280 PHY ports had been placed in the 12 um channels beside the partitions
+(``input295`` at x = 91.4 um for a pin of link 1, which starts at x = 94.3 um), since no row lies between a PHY
+pin and its partition's pin 1.5 um below. Each PHY wire thus ran along the north edge to the channel and back.
+The top's flow now removes those buffers after global placement; the partition buffers the pins inside.
+
+Run T8 (commit 2f87a19, RTL of f6140fa)
+---------------------------------------
+
+With the merge change of commit b582a95 the top placed at +29.9 ps on core_clk (ideal clocks, before repair).
+After the tree, setup met at +0.1 ps and hold was repaired in full with 12,679 buffers (+2.2% of the area), but
+detailed placement could not legalize them::
+
+    [INFO RSZ-0032] Inserted 12679 hold buffers.
+    [ERROR DPL-0036] Detailed placement failed.
+
+Most of them stand at the SRAM data pins, in the 10 um channel between a bank's two SRAMs, and at the fabric
+input registers. The repair after the tree now may use the kit's hold cells (HB1xp67 to HB4xp67), which the
+flow's cell list bars elsewhere, and detailed placement may move cells further (run T9).

@@ -7,5 +7,9 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper -max_buffer_percent 30
-detailed_placement
+if {[info exists ::post_cts_placement_args]} {
+    detailed_placement {*}$::post_cts_placement_args
+} else {
+    detailed_placement
+}
 check_placement -verbose

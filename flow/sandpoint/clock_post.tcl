@@ -93,4 +93,12 @@ foreach entry $::sram_clock_pins {
 estimate_parasitics -placement
 balance::gates
 
+# HOLD REPAIR
+# The hold cells (HB*), which the flow's cell list bars everywhere else, are let into the repair after the
+# tree: a first run needed 12,679 plain buffers, mostly at the SRAM data pins and the fabric inputs, and
+# detailed placement could not legalize them between the SRAMs (DPL-0036). They may also move further than
+# the placer's default.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+set ::post_cts_placement_args {-max_displacement {300 60}}
+
 source flow/common/post_cts.tcl

@@ -10,61 +10,79 @@ the others, so the full rate holds with any one link down. It is built in ASAP7 
 copies of a hardened link partition (`sandpoint_link`) and 10 SRAMs, and is signed off at SS 0.63 V 100 C, with
 hold at FF.
 
-![Top level at placement](runs/img/sandpoint_place.png)
+![Link partition, routed](runs/img/sandpoint_link_final.png)
 
-The top at placement (commit bab6ef5, run T4 of runs/runs.rst): the four link partitions along the north edge,
-each reorder bank's two SRAMs under its partition, the in-flight store's SRAMs at the east end. Registers are
-coloured by unit: receive side blue, send side red, merge orange, the rest green.
+The link partition as routed (run L6 of runs/runs.rst, commit a0b1b7c): receive registers blue down the west
+half, send registers red up the east half, PHY pins on the north edge and core-side pins on the south edge.
 
-**It is not signed off.** The design has been synthesized and placed at both levels at the real clocks; clock
-trees, routing, GDS and the full sign-off run are still to come (see Open items).
+**It is not signed off.** The partition passes its whole sign-off (`SIGNOFF PASS sandpoint_link`, run L6). The
+top has no routed database yet (see Open items), so the design as a whole is not signed off.
+
+RTL freeze: the RTL is frozen at commit f6140fa, and with it the top's outline, 400.032 x 200.07 um (doc/spec.rst,
+Floorplan). Later RTL changes need a reason from a report, a review or a failing test.
 
 Targets and results
 -------------------
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, one link down | 1,000 flits per 1,000 cycles at ingress and egress | 1,000 and 1,000 | top bench `+test=workload`, signoff bench, commit bab6ef5 |
+| throughput, one link down | 1,000 flits per 1,000 cycles at ingress and egress | 1,000 and 1,000 | top bench `+test=workload`, signoff bench, commit 5b44600 |
 | one-way traffic | full rate, no link down | 1,000 and 1,000 | top bench `+test=oneway` |
 | one destination alone | derived, window of 16 | 227 flits per 1,000 cycles | top bench `+test=oneway` |
-| in-order latency | at most 7 core edges from the partition's port register | 6 | a receive-side unit bench outside the repository; not checked by the committed benches |
-| partition cells | about 23,000 placed | 18,904 placed, `EB_DEPTH` 12 | run L3, runs/eb_depth.rst |
-| top's own cells | about 17,000 | 41,582 placed | run T4, runs/placement.rst |
-| partition utilization | 58% | 51.1% at placement, projected 58.8% after tree and repair | run L3 |
+| in-order latency | at most 7 core edges from the partition's port register | 6 by the pipeline table (doc/spec.rst) | not measured by the committed benches |
+| partition cells | about 23,000 placed | 17,648 logic cells, 22,289 placed with taps, fill aside; `EB_DEPTH` 12 | sign-off run L6 |
+| top's own cells | about 17,000 | 41,161 placed before the tree (run T8) | flow/sandpoint, runs/top_tree.rst |
+| partition utilization | 58% | 57.4% | sign-off run L6 |
 | partition outline | about 75 x 75 um | 81.216 x 81.54 um | doc/constraints.rst |
-| top outline | about 400 x 200 um, 2:1 | 400.032 x 200.07 um | flow/sandpoint/config.mk |
-| channels between partitions | at most 12 um | 12 um | scripts/check_floorplan.tcl |
-| setup, core_clk, at placement | within about 5% (-47 ps) | partition +31.5 ps (L3), top -55.1 ps (T4), before repair | runs/placement.rst |
-| SLVT share | at most 35% | 0% at placement (repair with SLVT comes after the tree) | runs L3, T4 |
-| Gray buses, routed | 850 ps, 150 ps spread | not measured on routed parasitics; +498.7 ps of slack on the 850 ps bound at placement | run L3 |
-| clock insertion and skew | core and tx 600 ps, rx 350 ps; skew 100 and 80 ps | not built yet | |
-| static IR drop | 0.5% partition, 2.5% top | not run yet | |
-| coverage, partition bench | 90% lines and branches | 99.1% lines, 97.2% branches | signoff coverage, commit 4873891 (not in CI yet) |
-| mutants, partition bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants, commit bab6ef5 |
-| mutants, top bench | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff mutants, commit bab6ef5 |
+| top outline | about 400 x 200 um, 2:1 | 400.032 x 200.07 um, fixed at RTL freeze | flow/sandpoint/config.mk |
+| channels between partitions | at most 12 um | 11.95 um | `make floorplan-figures` on the placed top |
+| partition setup, SS / TT / FF | met | +9.2 / +110.7 / +167.4 ps (func) | sign-off run L6 |
+| partition hold, SS / FF | met | func +25.0 / +8.2 ps, shift +16.3 / +3.1 ps | sign-off run L6 |
+| top setup at placement | within about 5% (-47 ps) | +29.9 ps (run T8, ideal clocks, before repair) | build/flow/sandpoint/reports/3_place_summary.txt |
+| partition clock insertion at SS | core and tx 250 ps of the 600, rx at most 350 | core 216, tx 122, rx 206 ps | sign-off run L6, clocks |
+| partition clock skew | well inside 100 / 80 ps | 123 ps over all domains (sign-off's figure) | sign-off run L6; see Open items |
+| Gray buses, routed | 850 ps per bit, 150 ps spread | worst bit 222.7 ps, worst spread 26.2 ps (SS); 115.8 and 8.9 ps (FF) | `make gray-report` on run L6 |
+| SLVT share | at most 35% | partition 0.5% (run L6); top 0% at placement | `make floorplan-figures` |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.107% | sign-off run L6 |
+| partition DRC, LVS | no class beyond a stock block's | pass, pass | sign-off run L6 |
+| partition power (workload) | for the record | 6.90 mW | sign-off run L6 |
+| coverage | 90% lines and branches | partition 99.1% / 97.2%, top 99.6% / 98.4% | signoff coverage, commits 53a2af5 and 5b44600 |
+| mutants, partition bench | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off run L6 |
+| mutants, top bench | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants, commit 5b44600 |
+| scan shift, partition | every chain shifts | 8 chains, 5,506 flops, pass | `make scan-shift-link` on run L6 |
+| four-state reset | no control output unknown | partition RTL and netlist pass, top RTL passes | `make xreset` |
+
+Figures that rest on the SRAMs' typical-only views are estimates; no top figure in this table rests on a routed
+top yet.
 
 Sign-off
 --------
 
 The project is signed off by the machine's `signoff` command, configured in `signoff/` for each level
 (`signoff/sandpoint_link.toml`, `signoff/sandpoint.toml`) with the locked limits beside them. Only SIGNOFF PASS
-at both levels counts. Items that are not met yet stand in `signoff/pending` with their figures.
+at both levels counts. Items that are not met stand in `signoff/pending` with their figures; the project's own
+checks are listed there under keys without a colon.
 
 Tools this project needs: `signoff`, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`) and its ASAP7
-platform, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
+platform, OpenSTA (`sta`), Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3, and rumur for
+`make model`.
 
 Commands
 --------
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: benches and mutants at both levels, the reference model's self-test, the partition through placement with the flow's and the floorplan checks, and the early sign-off of both levels |
+| `make test` | the CI test: benches, mutants and coverage at both levels, the reference model's self-test, the partition through placement with the flow's and the floorplan checks, and the early sign-off of both levels |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, the project's own checks and the hand-off views; a few hours, outside CI |
+| `make link-final`, `make top-final` | a level to GDS; `link-place`, `link-cts`, `link-route` stop earlier |
+| `make link-abstract` | the partition's LEF and its Liberty views, one corner a session |
+| `make scan-shift-link`, `make scan-shift-top`, `make xreset` | scan shift through every chain, the four-state reset simulation |
+| `make gray-report`, `make clock-report`, `make flat-timing`, `make floorplan-figures` | the project's own layout reports, from the sign-off runs' folders |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and the constraints of both modes into build/handoff |
 | `make model` | the two Murphi protocol models with rumur (outside CI) |
-| `make link-place`, `make top-place` | a level through placement; `link-cts`, `top-cts` go on to the clock tree |
-| `make link-check`, `make top-check` | floorplan and scan targets on the placed database |
-| `make pictures` | the layout pictures in runs/img/ |
+| `make bumps` | the top's supply feed points for sign-off (signoff/sandpoint.power.toml) |
 
-CI (`.ci/run`) installs what it uses and runs `make test`; from a clean checkout with an empty HOME it took 22 minutes (commit ebecbde).
+CI (`.ci/run`) installs what it uses and runs `make test`.
 
 Repository
 ----------
@@ -74,44 +92,36 @@ Repository
 | rtl/ | RTL: `common/` wrappers and package, `link/` the partition, `top/` the top |
 | tb/ | top testbench (far die, mesh stop), `link/` the partition's bench, `models/` SRAM models |
 | model/ | Murphi protocol models and the Python reference model |
-| constraints/ | one SDC per level, serving the `func` and `shift` modes |
+| constraints/ | one SDC per level, serving the `func` and `shift` modes and the flow |
 | flow/ | the flow: `flow.mk`, `common/`, and each level's setup, floorplan, power grid, clock and ECO scripts |
-| scripts/ | the project's own checks and the layout picture |
+| scripts/ | the project's own checks, the layout picture and the bump feed points |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, design review, constraints and integration notes |
-| runs/ | run records, their table and layout pictures |
+| runs/ | run records, their table, runs/signoff.csv and layout pictures |
 
 Open items
 ----------
 
 Each of these is open. None has been hidden by a waiver.
 
-- **Clock trees, routing, GDS and the full sign-off run** have not been made at either level. `make signoff`
-  does not exist yet; no `signoff run` has been made beyond `lock`, `design`, `bench`, `mutants`, `coverage`
-  (partition only) and `--early`. Hold, slew, IR drop, DRC and LVS are therefore unmeasured.
-- **Top timing at placement** is -55.1 ps on core_clk (run T4), on the pick to the westmost bank's SRAM
-  address; the aim was about -47 ps before repair. Edge 7 of the latency bound is still in reserve for
-  splitting the pick from the read launch (runs/placement.rst).
-- **Sizes against the plan:** the partition places at 18,904 cells with `EB_DEPTH` at its largest accepted value
-  (plan about 23,000), and the top's own logic at 41,582 (plan about 17,000; the locked ceiling allows 51,000
-  synthesized). Nothing was padded or cut.
-- **Restart protocol:** the reference model keeps two scenarios as listed misses (`LISTED_MISSES` in
-  model/sandpoint_ref.py): a link raised just after the far die's hold ends can carry an unflagged RESTART of
-  the same restart, and a CONTROL word from before the far die's restart can reach a link synchronized at once.
-  A two-die RTL simulation reproduced the first with link latencies 12 or more core cycles apart. The rules in
-  the interface note need one more change, and the two changes that passed 300 random runs of the model are
-  written there; the RTL and the top bench do not have them yet.
-- **Protocol models:** `model/messages.m` (two cuts) and `model/merge.m` run under rumur through `make model`,
-  outside CI, and found no error in 1.88 million, 3.58 million and 224,000 states (commit 3090b4d); their cuts
-  and what they leave out are stated at the top of each file. Their counterexamples are not all
-  bench cases yet.
-- **Coverage** is not in CI yet (it joins at RTL freeze); the top bench's coverage has been measured only in an
-  experimental Verilator build (98.8% of line and branch points), not by `signoff`.
-- **Own scripts still to write:** scan shift simulation through every chain, the four-state reset simulation,
-  flat timing across the levels, the Gray bus delay and spread report, and clock tree figures per domain.
-- **Known weaknesses seen in reviews and runs:** the partition's RX buffer never fills at the specified clock
-  rates, so its full logic and one synchronizer bit are untested (three mutants survive there); a resend after
-  a link failure also resends flits sent on that link after it came back (harmless, costs bandwidth); the
-  partition's sent-word count is not restarted at a bring-up while the top's received count is, so after the
-  first link-down the acknowledge stall rests on count changes alone; scan_clk has no functional run in the
-  benches.
+- **Top to GDS.** The top has been placed (run T8, +29.9 ps before the tree) and its tree built, but no top run
+  has reached routing with a correct tree yet (runs/top_tree.rst): the first stopped in hold repair, the second
+  hung five SRAM clock pins below clock gates (fixed), the third stopped in detailed placement of 12,679 hold
+  buffers (DPL-0036). The top's sign-off, flat timing, clock figures across both levels, and the top's scan shift
+  on its final netlist are therefore not run.
+- **Partition skew.** Sign-off's `clock_skew_ns` reads 123 ps over all the partition's registers; the plan wants
+  the partition well inside 100 ps so that the top keeps room. The gate balance of the top's tree
+  (flow/common/balance_gates.tcl) is not used in the partition's flow yet.
+- **Restart timing rule.** The amended restart rules (doc/interface.rst, Restart) need every link's one-way
+  latency between 24 and 84 core cycles, because the top cannot see a partition's PROBE state. Several older top
+  bench runs use shorter channels (16 to 21 cycles) and still pass; the rule is not checked by an assertion.
+- **Bench case 2c** (stale words after a restart) also passes on the RTL from before the restart amendments, so
+  it has not been seen to fail on a bad input.
+- **Sizes against the plan:** the partition has 17,648 logic cells with `EB_DEPTH` at its largest accepted value
+  (plan about 23,000), and the top's own logic 41,161 (plan about 17,000). Nothing was padded or cut.
+- **Known weaknesses:** the RX buffer never fills at the specified clock rates, so its full logic and one
+  synchronizer bit are untested (surviving mutants there); a resend after a link failure also resends flits sent
+  on that link after it came back (bandwidth only); the partition's sent-word count is not restarted at a bring-up
+  while the top's received count is; no bench run toggles `scan_clk` functionally (scan shift is checked by
+  `make scan-shift-*` on the netlists instead); the four-state check of the RTL missed two removed resets that
+  the netlist check catches; the merge is placed between banks 2 and 3, not between 1 and 2 as the plan says.
