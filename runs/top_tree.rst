@@ -76,3 +76,18 @@ detailed placement could not legalize them::
 Most of them stand at the SRAM data pins, in the 10 um channel between a bank's two SRAMs, and at the fabric
 input registers. The repair after the tree now may use the kit's hold cells (HB1xp67 to HB4xp67), which the
 flow's cell list bars elsewhere, and detailed placement may move cells further (run T9).
+
+Run T9 (commit f8b8c5d, RTL of f6140fa)
+---------------------------------------
+
+With the hold cells the repair used 5,375 HB cells in place of 12,679 buffers, and detailed placement legalized
+them. The repair stopped short on the bank 0 SRAM data pins (``RSZ-0064``, -62.8 ps left, -2,347 ps in all).
+Global routing overflowed again at the north edge, now on 460 hold cells that the repair had put on ``rx_data``
+port nets and placed in the channels::
+
+    rx_data0[0] net rx_data0[0] iterms 1 : {hold16021 A}
+    port hold buffers: fin_flit 124 rx_data0 140 rx_data1 93 rx_data2 94 rx_data3 133
+
+A report on the repaired tree shows 245 ps of hold slack at ``u_link0/rx_data[0]`` with its 178 ps HB4 cell, so
+about 67 ps without it. The PHY port nets are now ``dont_touch`` for the repair (run T10). The run was stopped
+in global routing.

@@ -101,4 +101,10 @@ balance::gates
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 set ::post_cts_placement_args {-max_displacement {300 60}}
 
+# PHY PORT NETS
+# Each runs 1.5 um from its pin to its partition's pin, with no row beside it, and meets hold with more than
+# 60 ps to spare at both corners. A repair buffer on one lands in a channel and drags the wire across the north
+# edge (run T9), so the repair leaves these nets alone.
+set_dont_touch [get_nets -quiet {rx_data*[*] tx_data*[*]}]
+
 source flow/common/post_cts.tcl
