@@ -188,3 +188,15 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
      - 41,161 at placement
      - 6,683 at placement
      - top_tree.rst
+   * - T10
+     - top
+     - 4a56c25 with f6140fa RTL
+     - global route with repair, hold repair unfinished
+     - -60.9 after the global-route repair (flow mode, scan inputs)
+     - -196
+     - -119.5 while repairing
+     - 0
+     - not reached
+     - 41,161 at placement
+     - 6,683 at placement
+     - top_tree.rst

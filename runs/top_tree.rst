@@ -91,3 +91,22 @@ port nets and placed in the channels::
 A report on the repaired tree shows 245 ps of hold slack at ``u_link0/rx_data[0]`` with its 178 ps HB4 cell, so
 about 67 ps without it. The PHY port nets are now ``dont_touch`` for the repair (run T10). The run was stopped
 in global routing.
+
+Run T10 (commit 4a56c25, RTL of f6140fa)
+----------------------------------------
+
+Global routing finished with no overflow (M2 21.3%, M3 23.7%, M6 19.8%, M7 3.1% of the resources; 867,819 um).
+Setup after the global-route repair was -60.9 ps on 5 endpoints, all scan inputs timed on core_clk in the
+flow's mode (``u_inflight.g_slot[1].word_q[83]$_DFF_P_/SI``), which neither sign-off mode times this way. Hold
+then showed 2,344 endpoints, worst at the arrival registers under each partition::
+
+    [INFO RSZ-0046] Found 2344 endpoints with hold violations.
+          0 |  ... | -144.151 |  ... | u_bank2.arrival_word[28]$_DFF_P_/D
+        790 |  ... | -119.546 | -42417.910 | u_bank2.arrival_word[25]$_DFF_P_/D
+
+On the tree stage's database the partitions' core_clk pins arrive at about 400 ps and the top's registers at
+about 670 ps (slow corner, late arrivals), with 216 ps inside the partition, so the partition's core-side
+outputs launch about 50 ps before the registers that take them, and the 5% derates on the unshared clock paths
+add the rest. The repair went on at about 45 iterations a minute and had not finished when the session ended.
+The next fix is to delay the partitions' clock pins on the top's tree to the top's registers, as the gated
+branches already are, rather than to pad 2,344 data pins.

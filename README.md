@@ -38,7 +38,8 @@ Targets and results
 | channels between partitions | at most 12 um | 11.95 um | `make floorplan-figures` on the placed top |
 | partition setup, SS / TT / FF | met | +9.2 / +110.7 / +167.4 ps (func) | sign-off run L6 |
 | partition hold, SS / FF | met | func +25.0 / +8.2 ps, shift +16.3 / +3.1 ps | sign-off run L6 |
-| top setup at placement | within about 5% (-47 ps) | +29.9 ps (run T8, ideal clocks, before repair) | build/flow/sandpoint/reports/3_place_summary.txt |
+| top setup at placement | within about 5% (-47 ps) | +29.9 ps (runs T8 to T10, ideal clocks, before repair) | build/flow/sandpoint/reports/3_place_summary.txt |
+| top global route | no overflow | 0 overflow, 868 mm of wire, M7 3.1% used | run T10 |
 | partition clock insertion at SS | core and tx 250 ps of the 600, rx at most 350 | core 216, tx 122, rx 206 ps | sign-off run L6, clocks |
 | partition clock skew | well inside 100 / 80 ps | 123 ps over all domains (sign-off's figure) | sign-off run L6; see Open items |
 | Gray buses, routed | 850 ps per bit, 150 ps spread | worst bit 222.7 ps, worst spread 26.2 ps (SS); 115.8 and 8.9 ps (FF) | `make gray-report` on run L6 |
@@ -104,11 +105,16 @@ Open items
 
 Each of these is open. None has been hidden by a waiver.
 
-- **Top to GDS.** The top has been placed (run T8, +29.9 ps before the tree) and its tree built, but no top run
-  has reached routing with a correct tree yet (runs/top_tree.rst): the first stopped in hold repair, the second
-  hung five SRAM clock pins below clock gates (fixed), the third stopped in detailed placement of 12,679 hold
-  buffers (DPL-0036). The top's sign-off, flat timing, clock figures across both levels, and the top's scan shift
-  on its final netlist are therefore not run.
+- **Top to GDS.** No top run has reached detailed routing yet (runs/top_tree.rst). Runs T5 to T9 each stopped on
+  a cause that was found and fixed: unbalanced gated branches, SRAM clock pins below clock gates, PHY port
+  buffers in the channels, 12,679 hold buffers that could not be legalized, and hold cells on the PHY port nets.
+  Run T10 (commit 4a56c25) routed globally without overflow; its setup after the global-route repair was
+  -60.9 ps on 5 scan-input endpoints (flow mode only), and its hold repair stood at -119.5 ps when the session
+  ended, on the arrival registers under each partition: the partitions' core-side outputs launch from registers
+  clocked about 50 ps ahead of the top's (partition pin at about 400 ps plus 216 ps inside, top registers at
+  about 670 ps, slow corner). The top's tree should take the partitions' pins later, as the gated branches
+  already are. The top's sign-off, flat timing, clock figures across both levels, and the top's scan shift on a
+  final netlist are therefore not run (signoff/pending).
 - **Partition skew.** Sign-off's `clock_skew_ns` reads 123 ps over all the partition's registers; the plan wants
   the partition well inside 100 ps so that the top keeps room. The gate balance of the top's tree
   (flow/common/balance_gates.tcl) is not used in the partition's flow yet.
