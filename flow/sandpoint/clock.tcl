@@ -18,6 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         continue
     }
     set pin [$inst findITerm clk]
-    lappend ::sram_clock_pins [list $pin [$pin getNet]]
+    # The net is kept by name: the tree builder replaces net objects, and a stale one is not the timer's.
+    lappend ::sram_clock_pins [list $pin [[$pin getNet] getName]]
     $pin disconnect
 }

@@ -1,14 +1,17 @@
-# SRAM CLOCK PINS
-# Each SRAM clock pin goes onto a net of the free register tree, never below a clock gate. The registers that
-# write an SRAM sit on gated branches balanced to the free registers, and an SRAM clocked at or after them
-# misses hold on every data bit, while the address from the merge has slack to spare. So of the free clock
-# nets within reach, each SRAM takes the one whose driver switches closest to 75 ps before the median of the
-# free registers, through a buffer of its own. Then the gated branches are balanced, the SDC is read again with the tree built, and timing
-# is repaired (flow/common/post_cts.tcl).
+# CLOCK POST-PROCESSING
+# After the tree: the partitions' clock pins are delayed to the top's registers, each SRAM clock pin goes
+# onto the free register tree, the gated branches are balanced, the SDC is read again with the tree built,
+# and timing is repaired (flow/common/post_cts.tcl). Arrivals are measured with scan_en held at 0, so that
+# they are the functional clocks' (in the flow's mode scan_clk shares every net after the clock muxes and
+# is later by the mux's other leg); scan_clk follows the same nets and keeps the same balance.
 source flow/common/balance_gates.tcl
 
 set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc drives_registers {net} {
     foreach iterm [$net getITerms] {
@@ -19,75 +22,230 @@ proc drives_registers {net} {
     return 0
 }
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set free_nets {}
-set register_arrivals {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-        if {[lindex [balance::source_of [$inst findITerm CLK]] 0] eq "root"} {
+proc free_register_median {} {
+    set values {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] &&
+            [lindex [balance::source_of [$inst findITerm CLK]] 0] eq "root"} {
             set arrival [balance::arrival [$inst findITerm CLK]]
             if {$arrival ne ""} {
-                lappend register_arrivals $arrival
+                lappend values $arrival
             }
         }
-        continue
     }
+    return [balance::median $values]
+}
+
+# The partition's internal clock latency at the slow corner, from its timing view (max_clock_tree_path).
+proc view_latency {clock_pin} {
+    set view ""
+    foreach file $::env(SLOW_LIB_FILES) {
+        if {[string match *sandpoint_link_slow.lib $file]} {
+            set view $file
+        }
+    }
+    if {$view eq ""} {
+        error "clock_post.tcl: no slow timing view of sandpoint_link in SLOW_LIB_FILES"
+    }
+    set handle [open $view]
+    set text [read $handle]
+    close $handle
+    set pattern [format {pin\("?%s"?\)\s*\{} $clock_pin]
+    if {![regexp -indices $pattern $text found]} {
+        error "clock_post.tcl: no pin $clock_pin in $view"
+    }
+    set rest [string range $text [lindex $found 1] end]
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $rest -> value]} {
+        error "clock_post.tcl: no max_clock_tree_path for $clock_pin in $view"
+    }
+    return $value
+}
+
+set register_median [free_register_median]
+utl::info FLW 935 [format "Free registers' median clock arrival %.1f ps." $register_median]
+
+# PARTITION CLOCK PINS
+# Core and tx registers inside a partition are to switch with the top's registers (the plan has both at
+# the same insertion from the top pin). The tree builder put the partitions' core_clk pins some 60 ps and
+# their tx_clk pins some 250 ps early at the slow corner (run T10), so each partition output launched
+# ahead of the top registers it feeds: 2,300 hold endpoints after global routing, and the PHY outputs
+# missed hold in shift mode. A chain of buffers before each pin brings pin arrival plus the view's
+# internal latency to the free registers' median.
+set pin_buffer BUFx4_ASAP7_75t_L
+set pin_added 0
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sandpoint_link"} {
+        lappend partitions [$inst getName]
+    }
+}
+if {[llength $partitions] != 4} {
+    error "clock_post.tcl: [llength $partitions] partitions found, 4 expected"
+}
+foreach partition [lsort $partitions] {
+    foreach clock_pin {core_clk tx_clk} {
+        set pin [get_pins $partition/$clock_pin]
+        set latency [view_latency $clock_pin]
+        set target [expr {$register_median - $latency}]
+        set iterm [[$block findInst $partition] findITerm $clock_pin]
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "clock_post.tcl: $partition/$clock_pin has no driver"
+        }
+        lassign [$driver getLocation] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set before [get_property $pin arrival_max_rise]
+        set count 0
+        while {$count < 20} {
+            set arrival [get_property $pin arrival_max_rise]
+            # Stop once the next buffer (about 22 ps) would overshoot by more than it corrects.
+            if {$arrival >= $target - 11.0} {
+                break
+            }
+            incr pin_added
+            incr count
+            insert_buffer -buffer_cell $pin_buffer -load_pins $pin -location $location \
+                -buffer_name "pin_delay_$pin_added" -net_name "pin_delay_net_$pin_added"
+            estimate_parasitics -placement
+        }
+        utl::info FLW 936 [format "%s/%s: %d buffers, pin %.1f -> %.1f ps, target %.1f (view latency %.1f)." \
+            $partition $clock_pin $count $before [get_property $pin arrival_max_rise] $target $latency]
+    }
+}
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin goes onto a net of the free register tree, never below a clock gate, through a buffer
+# of its own beside the SRAM. The registers that write an SRAM sit on gated branches balanced to the free
+# registers' median, and the fakeram views want 50 ps of hold on every input, so the SRAM is to switch 75 ps
+# before that median. The register leaves near the west SRAMs arrive up to 90 ps after the median (run
+# T10), so nets of every level of the free tree within 150 um are tried: the buffer's input is hung on
+# each of the most promising, the SRAM pin's arrival is measured, and the closest to the target is kept.
+set sram_target [expr {$register_median - 75.0}]
+set free_nets {}
+foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} {
         continue
     }
-    if {[[$inst findITerm Y] getNet] eq "NULL"} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
         continue
     }
     if {[lindex [balance::source_of [$inst findITerm A]] 0] ne "root"} {
         continue
     }
-    lappend free_nets $inst
+    lappend free_nets [list $inst [balance::arrival [$inst findITerm Y]] [lindex [balance::source_of [$inst findITerm A]] 1]]
 }
-# The SRAM's own buffer adds about 25 ps.
-set target [expr {[balance::median $register_arrivals] - 75.0}]
 
-set reach [expr {60.0 * $dbu}]
+# Each SRAM pin goes first onto the nearest net of its own clock (hung on the root, ten long branches slowed
+# the whole tree by 300 ps), and gets its buffer there.
+set sram_source {}
 foreach entry $::sram_clock_pins {
-    lassign $entry pin root
-    lassign [$pin getAvgXY] found x y
-    set nearest ""
-    set closest ""
-    foreach inst $free_nets {
-        lassign [$inst getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {[drives_registers [[$inst findITerm Y] getNet]] && ($nearest eq "" || $distance < [lindex $nearest 0])} {
-            set nearest [list $distance $inst]
+    lassign $entry iterm root_name
+    set root [$block findNet $root_name]
+    if {$root eq "NULL"} {
+        error "clock_post.tcl: clock net $root_name is gone after the tree"
+    }
+    set source ""
+    foreach candidate [$root getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set source [[$candidate getInst] getName]
         }
-        if {$distance > $reach} {
+    }
+    if {$source eq ""} {
+        error "clock_post.tcl: clock net $root_name has no driver"
+    }
+    dict set sram_source [[$iterm getInst] getName] $source
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    foreach candidate $free_nets {
+        lassign $candidate inst arrival candidate_source
+        if {$candidate_source ne $source} {
             continue
         }
-        set miss [expr {abs([balance::arrival [$inst findITerm Y]] - $target)}]
-        if {$closest eq "" || $miss < [lindex $closest 0]} {
-            set closest [list $miss $inst]
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $inst]
         }
     }
-    set chosen [expr {$closest ne "" ? [lindex $closest 1] : [lindex $nearest 1]}]
-    if {$chosen eq ""} {
-        $pin connect $root
-        utl::warn FLW 931 "No free clock net for [[$pin getInst] getName]; its clock stays on the root."
-    } else {
-        $pin connect [[$chosen findITerm Y] getNet]
-        utl::info FLW 932 "[[$pin getInst] getName] clocked from [$chosen getName]."
+    if {$nearest eq ""} {
+        error "clock_post.tcl: no net of clock source $source for [[$iterm getInst] getName]"
     }
+    $iterm connect [[[lindex $nearest 1] findITerm Y] getNet]
 }
-
-# A buffer of its own next to each SRAM clock pin keeps the SRAM's load and wire off the shared net.
 estimate_parasitics -placement
 foreach entry $::sram_clock_pins {
-    set pin [lindex $entry 0]
-    set sram [[$pin getInst] getName]
-    lassign [$pin getAvgXY] found x y
+    set iterm [lindex $entry 0]
+    set sram [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $sram/clk] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name "sram_clock_[string map {. _} $sram]" -net_name "sram_clock_net_[string map {. _} $sram]"
 }
+estimate_parasitics -placement
+
+set reach [expr {150.0 * $dbu}]
+foreach entry $::sram_clock_pins {
+    lassign $entry iterm root_name
+    set sram [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found x y
+    # The SRAM's own buffer drives its clock pin (insert_buffer appends a number to the name given). Its
+    # input is moved between nets with the timer's own connect_pin.
+    set buffer_output [get_pins -of_objects [get_nets -of_objects [get_pins $sram/clk]] -filter "direction == output"]
+    if {[llength $buffer_output] != 1} {
+        error "clock_post.tcl: no single clock buffer before $sram/clk"
+    }
+    set buffer_input [get_pins "[get_full_name [get_cells -of_objects $buffer_output]]/A"]
+
+    # Candidates ranked by tap arrival plus an estimate of the wire and the buffer (0.6 ps/um, 25 ps).
+    # Only nets of the SRAM's own clock: the same first cell above the buffers (the clock mux).
+    set source [dict get $sram_source $sram]
+    set ranked {}
+    foreach candidate $free_nets {
+        lassign $candidate inst arrival candidate_source
+        if {$arrival eq "" || $candidate_source ne $source} {
+            continue
+        }
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance > $reach} {
+            continue
+        }
+        set estimate [expr {$arrival + 25.0 + 0.6 * $distance / double($dbu)}]
+        lappend ranked [list [expr {abs($estimate - $sram_target)}] $inst]
+    }
+    set best ""
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
+        set inst [lindex $candidate 1]
+        disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
+        connect_pin [get_nets -of_objects [get_pins "[$inst getName]/Y"]] $buffer_input
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $sram/clk] arrival_max_rise]
+        utl::info FLW 933 [format "  %s from %s: %.1f ps." $sram [$inst getName] $arrival]
+        set miss [expr {abs($arrival - $sram_target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $inst $arrival]
+        }
+    }
+    disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
+    if {$best eq ""} {
+        connect_pin [get_nets $root_name] $buffer_input
+        estimate_parasitics -placement
+        utl::warn FLW 931 "No free clock net within reach of $sram; its clock stays on the root."
+    } else {
+        lassign $best miss inst arrival
+        connect_pin [get_nets -of_objects [get_pins "[$inst getName]/Y"]] $buffer_input
+        estimate_parasitics -placement
+        utl::info FLW 932 [format "%s clocked from %s: %.1f ps, target %.1f." $sram [$inst getName] \
+            [get_property [get_pins $sram/clk] arrival_max_rise] $sram_target]
+    }
+}
+estimate_parasitics -placement
 
 # GATED BRANCHES
 estimate_parasitics -placement
@@ -107,4 +265,5 @@ set ::post_cts_placement_args {-max_displacement {300 60}}
 # edge (run T9), so the repair leaves these nets alone.
 set_dont_touch [get_nets -quiet {rx_data*[*] tx_data*[*]}]
 
+unset_case_analysis [get_ports scan_en]
 source flow/common/post_cts.tcl
