@@ -56,6 +56,18 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
      - 18,904
      - 3,207
      - placement.rst
+   * - L7
+     - partition
+     - a0b1b7c (database of L6)
+     - sign-off again, on the GDS written anew
+     - see partition_route.rst
+     - 0
+     - see partition_route.rst
+     - 0
+     - 0
+     - 22,289
+     - 3,570
+     - partition_route.rst
    * - T1
      - top
      - 3835582
@@ -199,4 +211,16 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
      - not reached
      - 41,161 at placement
      - 6,683 at placement
+     - top_tree.rst
+   * - T11
+     - top
+     - 67a4c7c with f6140fa RTL
+     - GDS, SIGNOFF FAIL (22 checks pass)
+     - -76.2 (func SS)
+     - -11,500
+     - -53.6 (FF, both modes)
+     - 0
+     - 0
+     - 51,933
+     - 7,994
      - top_tree.rst

@@ -110,3 +110,105 @@ outputs launch about 50 ps before the registers that take them, and the 5% derat
 add the rest. The repair went on at about 45 iterations a minute and had not finished when the session ended.
 The next fix is to delay the partitions' clock pins on the top's tree to the top's registers, as the gated
 branches already are, rather than to pad 2,344 data pins.
+
+Run T11 (commit 67a4c7c, RTL of f6140fa)
+----------------------------------------
+
+Read on T10's tree database one corner at a time with scan_en held at 0, the functional clocks showed where the
+hold came from. The partitions' core_clk pins arrived at 249 to 293 ps and their tx_clk pins at 153 to 199 ps
+(slow corner), against a median of 549 ps at the top's free registers; with the views' internal latencies
+(``max_clock_tree_path``: core 206.8, tx 111.9 ps) the partitions' core registers switched about 60 ps and
+their tx registers about 250 ps before the top's. The SRAMs were clocked late, not early: bank 0's data SRAM
+at 687 ps against a target of 474, since the only free register leaves within the 60 um reach of the west
+SRAMs arrive at 630 to 640 ps (the register tree's far end), and in shift mode the PHY outputs missed hold by
+up to 116 ps against the tester's edge at the mean scan_clk arrival.
+
+The tree step now delays each partition clock pin with a chain of BUFx4 until pin arrival plus the view's
+latency meets the free registers' median, and hangs each SRAM's own clock buffer on the free-tree net (any
+level, same clock, within 150 um) whose measured arrival at the SRAM pin comes closest to the median less
+75 ps, trying eight::
+
+    [INFO FLW-0936] u_link1/core_clk: 2 buffers, pin 279.2 -> 337.7 ps, target 333.2 (view latency 206.8).
+    [INFO FLW-0936] u_link1/tx_clk: 11 buffers, pin 152.8 -> 441.1 ps, target 428.1 (view latency 111.9).
+    [INFO FLW-0932] u_bank0.u_data.g_wide.u_macro clocked from clkbuf_leaf_0_clk: 422.9 ps, target 465.0.
+    [INFO FLW-0932] u_bank3.u_data.g_wide.u_macro clocked from clkbuf_2_3_0_clk_regs: 467.7 ps, target 465.0.
+
+Two faults were found on the way: the SRAM clock nets had been kept as objects from before the tree, which
+the tree builder replaces (the pins then hung on a net the timer did not know), and hanging all ten SRAM pins
+on the root net first slowed the whole tree by some 300 ps. Both are fixed in the committed script.
+
+After the tree, setup met (WNS 0.0 after repair) and the hold repair started from 2,738 endpoints (worst
+-124.6 ps at the fabric input registers) and ended at -40.6 ps, -501 ps in all, against -62.8 and -2,347 ps
+in run T9 (from ``4_1_cts.log``)::
+
+    [INFO RSZ-0046] Found 2738 endpoints with hold violations.
+        final |       0 |      71 |            0 |    +0.7% | -40.601 | -501.025 | u_bank0.side_word[23]$_DFF_P_/D
+
+Read per mode and corner on that database: func hold FF -39.6 ps (bank 0's read data, whose SRAM is now 42 ps
+ahead of its target), func hold SS -7.3 ps, func setup SS -2.4 ps, shift hold FF -11.3 ps at
+``u_core_reset_sync.stage1`` from the ``core_rst_n`` pin (the flow's mode does not time the reset pins' hold,
+shift does), shift hold SS +25.6 ps. The PHY outputs' shift hold, -116 ps on T10, no longer shows.
+
+The run then went to GDS (flow of commit 67a4c7c, the GDS merge with the partition's layout added to
+flow/sandpoint/config.mk afterwards, since the first merge stopped on ``[ERROR] LEF Cell 'sandpoint_link' has no
+matching GDS/OAS cell``). Global routing: no overflow, 858,887 um, M2 21.1%, M3 23.2%, M7 3.3% used (504 s).
+After global routing, repair_design buffered 549 nets for 555 slew misses (516 s), and the timing repair (4,292
+s) started at -283.3 ps setup on 2,135 endpoints (worst at ``u_inflight.g_row[1].u_gate.u_icg/ENA`` and bank 1's
+SRAM data pins, now that the SRAMs switch 75 ps before the registers) and ended at -48.8 ps on 284 endpoints;
+hold started at -125.0 ps on 1,720 endpoints and ended at -34.6 ps with the 10 ps margin, -141.7 ps in all::
+
+    final |      71 |    2171 |      277 |     47 |   156 |    +0.1% |  -48.788 |     -451.8 |    -6650.2 |    284 | u_merge.g_dest\[5\].g_bank\[0\].slots\[1\]$_SDFF_PP0_/D
+    final |       1 |       8 |            0 |    +0.7% | -34.584 | -141.650 | u_bank3.arrival_word[86]$_DFF_P_/D
+
+Detailed routing converged in eight iterations (19,834, 2,787, 1,931, 51, 14, 9, 9, 0 violations; 28 min at 8
+threads): 755,403 um of wire and 624,471 vias. Stage times at 8 threads: tree and its repair 23.7 min (most of it in
+the 80 SRAM tap trials, each with a full parasitic estimate), global routing with repairs 93 min, detailed routing 28 min.
+
+Sign-off of run T11 (``signoff run signoff/sandpoint.toml -j 12 --record``, 35 min)::
+
+    FAIL  slack        24 of 36 items passed, 143 s
+            fail setup/func/SS: -0.076223 ns (at least 0), u_spray.send_word[139]$_DFF_P_/QN to u_inflight.g_row[3].u_gate.u_icg/ENA; 605 of 21676 endpoints miss, by 11.5 ns in all
+            fail hold/func/FF: -0.053633 ns (at least 0), u_link3/rxc_word[86] to u_bank3.arrival_word[86]$_DFF_P_/D; 176 of 21646 endpoints miss, by 1.128 ns in all
+            fail output_hold/shift/FF: -0.008109 ns (at least 0), u_link0/tx_data[139] to tx_data0[139]; 140 of 780 endpoints miss, by 0.361 ns in all
+    FAIL  electrical   6 of 13 items passed, 140 s
+            fail slew/func/SS: 78 pins over; worst u_bank0.arrival_word[136]$_DFF_P_/CLK 0.4889 ns (at most 0.32), ...
+            fail port_buffers: 1280 ports meet logic with no buffer or pad between: rx_data0[0], ...
+    FAIL  clocks       5 of 10 items passed, 1219 s
+            fail port_skew/func/SS/core_clk: 0.079524 ns (at most 0.04705), u_egress.fout_flit[31]$_DFFE_PP_/CLK at 0.6662, mean 0.5867; 1 of 263 port registers over
+            fail slew/func/TT: 476.31 ps (at most 60), u_bank0.arrival_word[136]$_DFF_P_/CLK; 164 of 9640 pins over
+    FAIL  ir           0 of 2 items passed, 1870 s
+            fail drop/VDD: 2.672 % (at most 2.5), 18.7 mV at clkbuf_0_u_bank0.arrival_clk (119.394, 79.65)
+            fail drop/VSS: 3.5164 % (at most 2.5), 24.6 mV at u_inflight.u_side.g_narrow.u_macro (393.7, 73.2)
+    FAIL  equiv        5 of 6 items passed, 765 s
+            fail macros: 8 of 2366 macro inputs differ from the synthesised netlist: u_link0/scan_in[0], ...
+    FAIL  rtl          4 of 6 items passed, 2107 s
+            fail registers: 1201 of 8802 registers' next states differ from the RTL: u_inflight.g_row[0].link_q[1][0], ...
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail sandpoint_link: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL sandpoint (not signed off): 22 passed; failed: equiv, rtl, ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Passed: lock, size, placement, structure, grid, design, parasitics, corners, crossings, lvs, bench, coverage,
+exceptions, constrained, sdc, gatesim, routing, macros, power, drc (173 of 861 windows drawn; 77,035 markers in
+16 rules that stock blocks break too), mutants (survivors as listed in the README), goals. Setup is met at TT
+(+88.4 ps) and FF (+162.5 ps); shift setup at SS has +1.53 ns. Power 81.3 mW on the workload, 60.1 mW of it in
+the SRAMs and partitions as their Liberty gives it (an estimate).
+
+Diagnosis, as far as read:
+
+* The flat clock report (``make clock-report`` on this run's extraction) puts core_clk at 438.7 to 811.9 ps
+  from the top pin at SS, 315.7 ps of skew. The top of that range is the ``u_bank0.arrival_clk`` branch,
+  whose leaf pins see 489 ps of slew: the tree step's repair does not mend a gated branch's leaf net once the
+  gate balance has moved it, and the flow's repair_design leaves clock nets alone. The same branch fails the
+  pulse-width check.
+* Hold at the arrival registers remains (-53.6 ps FF) although the partition pins now meet the registers'
+  median at SS: the fast view's internal latency is 126 ps against 207 at SS, so at FF the partitions' outputs
+  launch a few ps later than balanced, but the capturing branch arrives later than the median there; the repair
+  after global routing stopped at -34.6 ps with its 10 ps margin.
+* Setup at SS (-76.2 ps) is at clock-gate enables (``u_inflight.g_row[*].u_gate``), whose gate now switches
+  earlier than its registers by the gated branch's insertion, and at SRAM data pins.
+* ``levels`` judged a partition GDS written again at 16:57 from the database that run L6 had judged (same
+  database hash, a different GDS file); run L7 below judges it.
+* ``equiv`` and ``port_buffers``: see signoff/pending.
+
+Next: an ECO stage on the routed database (hold cells at the arrival registers and the PHY outputs, the
+``u_bank0.arrival_clk`` leaf split), the clock-gate enable paths, and a new look at the SRAMs' clock target.

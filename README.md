@@ -15,8 +15,15 @@ hold at FF.
 The link partition as routed (run L6 of runs/runs.rst, commit a0b1b7c): receive registers blue down the west
 half, send registers red up the east half, PHY pins on the north edge and core-side pins on the south edge.
 
+![Top, routed](runs/img/sandpoint_final.png)
+
+The top as routed (run T11 of runs/runs.rst, tree and routing from commit 67a4c7c, the GDS merge with the partition layout from the commit after it): the four link
+partitions along the north edge, the eight bank SRAMs in pairs below them, the in-flight store's two SRAMs at the
+east edge, receive-side logic blue, send-side red, the merge orange (scripts/layout_picture.py).
+
 **It is not signed off.** The partition passes its whole sign-off (`SIGNOFF PASS sandpoint_link`, run L6). The
-top has no routed database yet (see Open items), so the design as a whole is not signed off.
+top now has a GDS and a whole sign-off run (run T11), which fails on timing, clock slew and skew, port buffers
+and one equivalence item; each miss stands in signoff/pending with its figure and in Open items below.
 
 RTL freeze: the RTL is frozen at commit f6140fa, and with it the top's outline, 400.032 x 200.07 um (doc/spec.rst,
 Floorplan). Later RTL changes need a reason from a report, a review or a failing test.
@@ -31,7 +38,7 @@ Targets and results
 | one destination alone | derived, window of 16 | 227 flits per 1,000 cycles | top bench `+test=oneway` |
 | in-order latency | at most 7 core edges from the partition's port register | 6 by the pipeline table (doc/spec.rst) | not measured by the committed benches |
 | partition cells | about 23,000 placed | 17,648 logic cells, 22,289 placed with taps, fill aside; `EB_DEPTH` 12 | sign-off run L6 |
-| top's own cells | about 17,000 | 41,161 placed before the tree (run T8) | flow/sandpoint, runs/top_tree.rst |
+| top's own cells | about 17,000 | 51,933 placed after routing, 37,327 of them logic (sign-off's counts); 41,161 before the tree (run T8) | sign-off run T11 |
 | partition utilization | 58% | 57.4% | sign-off run L6 |
 | partition outline | about 75 x 75 um | 81.216 x 81.54 um | doc/constraints.rst |
 | top outline | about 400 x 200 um, 2:1 | 400.032 x 200.07 um, fixed at RTL freeze | flow/sandpoint/config.mk |
@@ -39,11 +46,20 @@ Targets and results
 | partition setup, SS / TT / FF | met | +9.2 / +110.7 / +167.4 ps (func) | sign-off run L6 |
 | partition hold, SS / FF | met | func +25.0 / +8.2 ps, shift +16.3 / +3.1 ps | sign-off run L6 |
 | top setup at placement | within about 5% (-47 ps) | +29.9 ps (runs T8 to T10, ideal clocks, before repair) | build/flow/sandpoint/reports/3_place_summary.txt |
-| top global route | no overflow | 0 overflow, 868 mm of wire, M7 3.1% used | run T10 |
+| top global route | no overflow | 0 overflow, 859 mm of wire, M7 3.3% used | run T11 |
+| top routed | DRC and LVS clean | 755 mm of wire, 624,471 vias; DRC 0 (173 of 861 windows drawn), LVS pass | sign-off run T11 |
+| top setup, SS / TT / FF | met | -76.2 / +88.4 / +162.5 ps (func; 605 endpoints miss at SS) | sign-off run T11; see Open items |
+| top hold, SS / TT / FF | met | -36.3 / -47.3 / -53.6 ps in both modes; shift PHY output hold -8.1 ps FF | sign-off run T11 |
+| flat timing, func | as the views' | setup -82.6 ps SS; hold -41.2 ps SS, -57.2 ps FF | `make flat-timing` on run T11 |
+| clock insertion, flat, SS | core and tx 600 ps from the top pin, skew 100; rx at most 350, skew 80 | core 438.7 to 811.9 ps (315.7 skew), tx 467.3 to 684.7 (152.0), rx 185 to 235 (17.6) | `make clock-report` on run T11 |
+| top clock skew (sign-off's, top registers) | for the record | 230.8 ps; clock-pin slew 476 ps at TT (limit 60) | sign-off run T11 |
+| top static IR drop | 2.5% | VDD 2.67%, VSS 3.52% (estimate) | sign-off run T11 |
+| top power (workload) | for the record | 81.3 mW, of it 60.1 mW in the SRAMs and partitions (estimate) | sign-off run T11 |
+| die area | for the record (outline about 400 x 200 um) | 80,034 um2, core 78,743 um2 | sign-off run T11 |
 | partition clock insertion at SS | core and tx 250 ps of the 600, rx at most 350 | core 216, tx 122, rx 206 ps | sign-off run L6, clocks |
 | partition clock skew | well inside 100 / 80 ps | 123 ps over all domains (sign-off's figure) | sign-off run L6; see Open items |
 | Gray buses, routed | 850 ps per bit, 150 ps spread | worst bit 222.7 ps, worst spread 26.2 ps (SS); 115.8 and 8.9 ps (FF) | `make gray-report` on run L6 |
-| SLVT share | at most 35% | partition 0.5% (run L6); top 0% at placement | `make floorplan-figures` |
+| SLVT share | at most 35% | partition 0.7%, top 3.4%, whole die 1.7% | `make floorplan-figures` on runs L6 and T11 |
 | static IR drop | 0.5% partition, 2.5% top | partition 0.107% | sign-off run L6 |
 | partition DRC, LVS | no class beyond a stock block's | pass, pass | sign-off run L6 |
 | partition power (workload) | for the record | 6.90 mW | sign-off run L6 |
@@ -51,10 +67,12 @@ Targets and results
 | mutants, partition bench | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off run L6 |
 | mutants, top bench | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants, commit 5b44600 |
 | scan shift, partition | every chain shifts | 8 chains, 5,506 flops, pass | `make scan-shift-link` on run L6 |
+| scan shift, top | every chain shifts | 8 chains through the top and all four partitions, 8,866 shift cycles, pass | `make scan-shift-top` on run T11 |
 | four-state reset | no control output unknown | partition RTL and netlist pass, top RTL passes | `make xreset` |
 
-Figures that rest on the SRAMs' typical-only views are estimates; no top figure in this table rests on a routed
-top yet.
+Figures that rest on the SRAMs' typical-only views are estimates: every top timing, power and IR figure here
+does (sign-off notes it on each). Run T11's figures are those of its sign-off report (build/signoff/sandpoint,
+recorded in runs/signoff.csv) and of the project's scripts run on that report's extraction.
 
 Sign-off
 --------
@@ -105,16 +123,24 @@ Open items
 
 Each of these is open. None has been hidden by a waiver.
 
-- **Top to GDS.** No top run has reached detailed routing yet (runs/top_tree.rst). Runs T5 to T9 each stopped on
-  a cause that was found and fixed: unbalanced gated branches, SRAM clock pins below clock gates, PHY port
-  buffers in the channels, 12,679 hold buffers that could not be legalized, and hold cells on the PHY port nets.
-  Run T10 (commit 4a56c25) routed globally without overflow; its setup after the global-route repair was
-  -60.9 ps on 5 scan-input endpoints (flow mode only), and its hold repair stood at -119.5 ps when the session
-  ended, on the arrival registers under each partition: the partitions' core-side outputs launch from registers
-  clocked about 50 ps ahead of the top's (partition pin at about 400 ps plus 216 ps inside, top registers at
-  about 670 ps, slow corner). The top's tree should take the partitions' pins later, as the gated branches
-  already are. The top's sign-off, flat timing, clock figures across both levels, and the top's scan shift on a
-  final netlist are therefore not run (signoff/pending).
+- **Top closure.** Run T11 (commit 67a4c7c, runs/top_tree.rst) reached GDS and a whole sign-off run, which
+  fails (`SIGNOFF FAIL sandpoint`, 22 checks passed; failed equiv, rtl, ir, slack, clocks, electrical, levels).
+  Every miss is a row of signoff/pending with its figure. What holds closure back most is the top's clock tree:
+  flat over both levels core_clk spans 438.7 to 811.9 ps at SS (315.7 ps of skew against 100), one gated
+  branch (`u_bank0.arrival_clk`) has 476 ps of clock-pin slew, and the SRAMs, clocked 75 ps ahead of the
+  registers for their write hold, cost setup at their data pins. Hold misses (-53.6 ps at FF, 176 endpoints at
+  the arrival registers under the partitions) and the slew misses are left for an ECO on the routed database,
+  which is not written yet; setup misses 605 endpoints at SS (-76.2 ps, clock-gate enables and SRAM data pins).
+  IR drop is 2.67% / 3.52% against 2.5% with the 48 bump feed points. The RTL comparison (`rtl`) leaves 1,201
+  registers unproved, with 968 RTL registers unpartnered, cause not found, while `equiv` from the synthesized
+  netlist and `gatesim` pass. The port-buffer check fails on the 1,280 PHY ports, which are buffered inside the
+  partitions. `levels` failed because the partition's GDS had been written again after run L6; the partition's
+  run L7 judges that GDS.
+- **Sign-off tool limit (equiv).** `[[inserted]]` accepts only top ports, so the partitions' scan inputs that
+  the top's scan stitch rewires are compared as functional macro inputs (8 items). The row in signoff/pending
+  starts with 'tool:'; the scan shift simulation of both levels' final netlists stands in.
+- **Flat timing script.** It reads only the top's SDC, so the partitions' crossing exceptions are missing and
+  its shift-mode hold figures (-255.6 ps at the Gray synchronizers) measure the script, not the layout.
 - **Partition skew.** Sign-off's `clock_skew_ns` reads 123 ps over all the partition's registers; the plan wants
   the partition well inside 100 ps so that the top keeps room. The gate balance of the top's tree
   (flow/common/balance_gates.tcl) is not used in the partition's flow yet.
