@@ -98,3 +98,20 @@ layout picture is runs/img/sandpoint_link_final.png.
      - structure, equiv, rtl, crossings, electrical, slack
      - slack
      - none
+
+Run L7 (database of run L6)
+---------------------------
+
+The top's sign-off of run T11 failed its ``levels`` check::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail sandpoint_link: no run of its own has judged this GDS; see 'signoff help levels'
+
+The partition's ``6_final.gds`` had been written again after run L6 by a later flow call, from the same
+database (its hash equals the one that run L6 read) but as a different file. Run L7 is the partition's whole
+sign-off on that GDS (``signoff run signoff/sandpoint_link.toml -j 8 --record``, 6 min)::
+
+    SIGNOFF PASS sandpoint_link: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Every figure equals run L6's (runs/signoff.csv is unchanged by its record): setup +9.2 / +110.7 / +167.4 ps
+func SS/TT/FF, hold func +25.0 / +8.2 ps, shift +16.3 / +3.1 ps, skew 123.3 ps, IR 0.107%, 6.90 mW.

@@ -17,7 +17,7 @@ sandpoint,exceptions,8
 sandpoint,hold_slack_ns,-0.053634
 sandpoint,max_delays_ns,0.85
 sandpoint,period_ns,0.941
-sandpoint,power_mw,81.3263
+sandpoint,power_mw,108.909
 sandpoint,setup_slack_ns,-0.076223
 sandpoint,synth_cells,40732
 sandpoint,timed_endpoints,44912

@@ -204,11 +204,24 @@ Diagnosis, as far as read:
   median at SS: the fast view's internal latency is 126 ps against 207 at SS, so at FF the partitions' outputs
   launch a few ps later than balanced, but the capturing branch arrives later than the median there; the repair
   after global routing stopped at -34.6 ps with its 10 ps margin.
-* Setup at SS (-76.2 ps) is at clock-gate enables (``u_inflight.g_row[*].u_gate``), whose gate now switches
-  earlier than its registers by the gated branch's insertion, and at SRAM data pins.
+* Setup at SS (-76.2 ps) is at clock-gate enables (``u_inflight.g_row[*].u_gate``) and SRAM data pins. In the
+  worst path the gate's clock pin switches at 427 ps and the launching register at 583 ps (the registers' mean
+  is 587): the gated branch's own insertion below the gate, some 160 ps, comes off the enable's cycle, and the
+  gate balance puts its delay buffers ahead of the gate's clock pin. Put below the gate, they would return up
+  to 57 ps to the enable (two BUFx4 of 28 ps in this path).
 * ``levels`` judged a partition GDS written again at 16:57 from the database that run L6 had judged (same
   database hash, a different GDS file); run L7 below judges it.
 * ``equiv`` and ``port_buffers``: see signoff/pending.
 
 Next: an ECO stage on the routed database (hold cells at the arrival registers and the PHY outputs, the
 ``u_bank0.arrival_clk`` leaf split), the clock-gate enable paths, and a new look at the SRAMs' clock target.
+
+A second whole sign-off of run T11 followed the partition's run L7 (``-j 10``, 37 min)::
+
+    SIGNOFF FAIL sandpoint (not signed off): 22 passed; failed: levels; open: equiv, rtl, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+            fail pending/*: nothing fails under the pending row sandpoint:levels: remove the row
+
+The partition item of ``levels`` passed; the row written for the first run's miss matched nothing and is
+removed. With each partition counted at its own run's 6.896 mW, power is 108.9 mW (87.7 mW in the SRAMs and
+partitions) and the static drop VDD 2.76%, VSS 3.56%; all other figures equal the first run's. Cells over both
+levels: 107,919 (``all_levels_cells``).
