@@ -80,7 +80,13 @@ link-clean:
 	rm -rf build/flow/sandpoint_link
 
 # TOP
+# The canonical RTLIL is rewritten only while it still holds memories, so that a second call finds
+# synthesis up to date.
+TOP_RTLIL = $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
 top-synth: link-abstract
+	$(TOP_FLOW) $(TOP_RTLIL)
+	if grep -q '$$memwr' $(TOP_RTLIL); then ARRAY_RTLIL=$(TOP_RTLIL) yosys -q -c flow/sandpoint/map_arrays.tcl; fi
+	! grep -q '$$memwr' $(TOP_RTLIL)
 	$(TOP_FLOW) synth
 
 top-floorplan: top-synth
