@@ -1,13 +1,18 @@
 # CLOCK POST-PROCESSING
-# After the tree: the partitions' clock pins are delayed to the top's registers, each SRAM clock pin goes
-# onto the free register tree, the gated branches are balanced, the SDC is read again with the tree built,
-# and timing is repaired (flow/common/post_cts.tcl). Arrivals are measured with scan_en held at 0, so that
-# they are the functional clocks' (in the flow's mode scan_clk shares every net after the clock muxes and
-# is later by the mux's other leg); scan_clk follows the same nets and keeps the same balance.
+# After the tree: long leaves are split, the partitions' clock pins are delayed to the top's registers,
+# each SRAM clock pin goes onto the free register tree, the gated branches are balanced, the SDC is read
+# again with the tree built, and timing is repaired (flow/common/post_cts.tcl). Arrivals are measured with
+# scan_en held at 0, so that they are the functional clocks' (in the flow's mode scan_clk shares every net
+# after the clock muxes and is later by the mux's other leg); scan_clk follows the same nets and keeps the
+# same balance.
 source flow/common/balance_gates.tcl
+source flow/common/clock_leaves.tcl
 
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
+
+# LONG LEAVES
+leaves::split
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
