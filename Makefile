@@ -46,8 +46,10 @@ refmodel:
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off of each level (the partition first, since the top's
 # level check reads its run), then the project's own checks. Outside CI: a few hours on 8 cores. Every
-# step runs even when an earlier one failed, and the target fails at the end if any did.
-SIGNOFF_STEPS = signoff-link signoff-top scan-shift-link scan-shift-top xreset layout-checks handoff
+# step runs even when an earlier one failed, and the target fails at the end if any did. The layout
+# checks are steps of their own, since make stops a target's prerequisites at the first failure.
+SIGNOFF_STEPS = signoff-link signoff-top scan-shift-link scan-shift-top xreset \
+                gray-report clock-report flat-timing floorplan-figures handoff
 
 .PHONY: signoff signoff-link signoff-top handoff
 

@@ -51,19 +51,37 @@ link-cts: link-place
 link-route: link-cts
 	$(LINK_FLOW) route
 
+# The flow's GDS step hangs on a phony check, so every call of its finish target writes the GDS again, and
+# the partition's sign-off then no longer judges the file that the top reads (the top's levels check failed
+# so in run T11 and in the first make signoff). The step runs only when the route is newer than the GDS.
+LINK_GDS = $(LINK_RESULTS)/6_final.gds
 link-final: link-route
-	$(LINK_FLOW) finish
+	if [ -s $(LINK_GDS) ] && [ $(LINK_GDS) -nt $(LINK_RESULTS)/5_route.odb ]; then \
+	    echo "link-final: $(LINK_GDS) is newer than the route"; \
+	else \
+	    $(LINK_FLOW) finish; \
+	fi
 
 # Timing views are written one corner a session (flow/common/views.tcl), from the routed database for the
 # top's layout, or from the placed one where only the top's synthesis needs them (CI).
 VIEW_STAGE ?= 6_final
 VIEW_CALL = $(LINK_FLOW) VIEW_SOURCE=$(VIEW_STAGE) RUN_SCRIPT=flow/common/views.tcl
+# The views are written again only when their database is newer, since the top's synthesis reads them.
+LINK_VIEWS_FILES = $(LINK_RESULTS)/sandpoint_link.lef $(foreach corner,slow fast typ,$(LINK_RESULTS)/sandpoint_link_$(corner).lib)
 link-abstract:
 	$(MAKE) --no-print-directory $(if $(filter 6_final,$(VIEW_STAGE)),link-final,link-place)
-	rm -f $(LINK_RESULTS)/sandpoint_link_*.lib $(LINK_RESULTS)/sandpoint_link.lef
-	$(VIEW_CALL) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
-	$(VIEW_CALL) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
-	$(VIEW_CALL) CORNERS=typ RUN_LOG_NAME_STEM=views_typ run
+	stale=0; \
+	for view in $(LINK_VIEWS_FILES); do \
+	    if [ ! -s $$view ] || [ $(LINK_RESULTS)/$(VIEW_STAGE).odb -nt $$view ]; then stale=1; fi; \
+	done; \
+	if [ $$stale -eq 1 ]; then \
+	    rm -f $(LINK_VIEWS_FILES); \
+	    $(VIEW_CALL) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run; \
+	    $(VIEW_CALL) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run; \
+	    $(VIEW_CALL) CORNERS=typ RUN_LOG_NAME_STEM=views_typ run; \
+	else \
+	    echo "link-abstract: the views are newer than $(VIEW_STAGE).odb"; \
+	fi
 	test -s $(LINK_RESULTS)/sandpoint_link.lef
 	test -s $(LINK_RESULTS)/sandpoint_link_slow.lib
 	test -s $(LINK_RESULTS)/sandpoint_link_fast.lib
