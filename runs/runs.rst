@@ -224,3 +224,39 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
      - 51,933
      - 7,994
      - top_tree.rst
+   * - E3
+     - top, ECO on T11
+     - a trial ECO script, not committed
+     - GDS, sign-off stopped after its timing checks
+     - -146.0 (func SS)
+     - -22,720
+     - -86.1 (FF, both modes)
+     - 0
+     - 1 left by the router
+     - not read
+     - not read
+     - top_eco.rst
+   * - L8
+     - partition, in make signoff S1
+     - 035c51e with f6140fa RTL
+     - GDS, SIGNOFF PASS (27 checks pass)
+     - +9.2 (func SS)
+     - 0
+     - +3.1 (FF, shift)
+     - 0
+     - 0
+     - 22,289
+     - 3,570
+     - make_signoff.rst
+   * - T12
+     - top, in make signoff S1
+     - 035c51e with f6140fa RTL
+     - GDS, SIGNOFF FAIL (see record)
+     - -56.4 (func SS)
+     - -9,826
+     - -61.9 (FF, both modes)
+     - 0
+     - 0
+     - 51,471
+     - 7,961
+     - make_signoff.rst

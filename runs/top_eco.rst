@@ -25,7 +25,9 @@ split 16 leaves, 12 of them in bank 0, with 18 buffers. After routing (run E3 be
 at SS lists no clock pin, where T11's had 78 (worst 489 ps). The clock tree stage
 (``flow/sandpoint/clock_post.tcl``) now runs the same split before it measures any arrival, so that the next
 full top run builds its tree within the limit and repairs after the tree see the split. A trial of that stage
-on T11's placement split 18 leaves with 20 buffers.
+on T11's placement (commit b084817) split 18 leaves with 20 buffers, and the stage ended with hold at
+-22.8 ps and -194.5 ps of TNS on placement estimates, against -40.6 ps and -501.0 ps in T11's own tree
+stage (setup repaired to 0 in both). It has not been routed.
 
 Runs E1 to E5
 -------------

@@ -1,0 +1,128 @@
+First whole make signoff (run S1: partition L8, top T12)
+=========================================================
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=8`` ran on a fresh clone of commit 035c51e, with an empty build
+folder, from 02:26 to 06:06 (3 h 40 min). It rebuilt both levels from the RTL to GDS, ran ``signoff`` at
+both levels and then the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - outcome
+   * - partition, synthesis to GDS
+     - 18 min (detailed route 10 min)
+     - GDS
+   * - partition sign-off (L8)
+     - 6 min
+     - ``SIGNOFF PASS sandpoint_link: 27 passed``
+   * - partition views, top synthesis to placement
+     - 9 min
+     -
+   * - top tree stage
+     - 24 min
+     - setup 0, hold -40.6 ps (placement estimates), as T11
+   * - top global route with repair
+     - 83 min
+     - 0 overflow, 858,887 um, as T11
+   * - top detailed route
+     - 23 min
+     - 0 violations, 622,057 vias
+   * - top sign-off (T12)
+     - 42 min
+     - ``SIGNOFF FAIL sandpoint: 22 passed; failed: levels, record; open: equiv, rtl, ir, slack, clocks, electrical``
+   * - top GDS merge and final report
+     - 5 min
+     -
+   * - scan shift, four-state reset, Gray report, clock report, hand-off
+     - 10 min
+     - scan shift and reset pass at both levels, Gray report passes, clock report fails
+
+The partition's figures equal run L6's, and the top's tree and global route equal run T11's to the last
+figure, so the flow repeats at a fixed thread count. Detailed routing and the repairs after global routing
+differ slightly (622,057 vias against 624,471), and the top's sign-off figures moved with them: setup at SS
+-56.4 ps (T11 -76.2), hold at FF -61.9 ps (T11 -53.6).
+
+Two faults of the Makefile showed:
+
+- ``levels`` failed with ``no run of its own has judged this GDS``, as in T11's first sign-off. The cause is
+  now found: the flow's GDS step hangs on a phony check, so ``link-abstract``, which calls ``link-final``
+  again, wrote the partition's GDS anew 14 s after the partition's sign-off had judged it. ``record`` failed
+  as a consequence (power 81.3 mW against 108.9 recorded, since the partitions' power is counted only once
+  ``levels`` passes) and because setup moved by more than its tolerance.
+- The clock report failed, and make stopped the ``layout-checks`` target there, so flat timing and the
+  floorplan figures did not run.
+
+Both are fixed in commit f6eb51d: the partition's GDS and views are written again only when their database is
+newer, and each layout check is a step of its own. The fix was tried in the same clone (``make
+link-abstract`` left the GDS and the views untouched). Then, in that clone at commit 035c51e, the partition's
+sign-off and the top's sign-off (with ``--record``) were run again by hand on the same files, and flat timing
+and the floorplan figures were run on them. Their results are below; make signoff itself has not been run
+again end to end since the fix.
+
+Results after the sign-offs were run again
+------------------------------------------
+
+::
+
+    SIGNOFF PASS sandpoint_link: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN sandpoint (not signed off): 23 passed; open: equiv, rtl, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check that fails at the top is on signoff/pending with its figure, hence OPEN. Against T11's second
+sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (top)
+     - T11
+     - T12
+   * - setup, func SS / TT / FF (ps)
+     - -76.2 / +88.4 / +162.5
+     - -56.4 / +82.9 / +157.8
+   * - setup endpoints missing at SS
+     - 605
+     - 496
+   * - hold, func SS / TT / FF (ps)
+     - -36.3 / -47.3 / -53.6
+     - -57.1 / -58.8 / -61.9
+   * - hold endpoints missing at FF, func
+     - 176
+     - 252
+   * - shift output hold at FF (ps)
+     - -8.1
+     - -3.1
+   * - slew misses at SS
+     - 78 pins
+     - 132 pins
+   * - IR drop VDD / VSS
+     - 2.76% / 3.56%
+     - 2.76% / 3.56%
+   * - power, workload (estimate)
+     - 108.9 mW
+     - 108.9 mW
+   * - wire, vias
+     - 755,403 um, 624,471
+     - 755,837 um, 622,057
+   * - placed cells of the top, logic cells of both levels
+     - 51,933, 107,919
+     - 51,471, 107,919
+
+The project's checks on these runs (``make gray-report clock-report flat-timing floorplan-figures`` in the
+same clone, the first two also in make signoff itself):
+
+- Gray buses: worst bit 222.7 ps, worst spread 26.2 ps at SS; 115.8 and 8.9 ps at FF. PASS.
+- Clock report, flat, SS: core_clk 431.5 to 811.1 ps from the top pin (322.7 ps skew), tx_clk 474.4 to
+  679.9 ps (139.4), rx clocks 182.5 to 235.1 ps from the partition pin (17.6), SRAM pins 431.5 to 632.5 ps.
+  FAIL at both corners.
+- Flat timing, func: setup -68.2 ps SS, hold -62.1 ps SS and -65.6 ps FF. Shift: hold -252.4 ps SS at the
+  Gray synchronizers' D pins (see signoff/pending). FAIL.
+- Floorplan figures: partition 56.9% utilization, channels 11.952 um, SLVT 0.7% partition, 3.4% top, 1.7%
+  whole die, layers to M5 and M7. PASS.
+- Scan shift: 8 chains at each level (1,626 and 8,866 shift cycles). PASS. Four-state reset: partition RTL
+  and netlist, top RTL, no control output unknown. PASS.
+
+The ``equiv`` row's tool limit was tried again with signoff 1.6d: ``[[inserted]] ports`` with
+``u_link*/scan_in*`` still stops with ``matches no port of the final netlist``.
