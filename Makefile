@@ -46,22 +46,44 @@ refmodel:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off of each level (the partition first, since the top's
-# level check reads its run), then the project's own checks. Outside CI: a few hours on 8 cores. Every
+# level check reads its run), then the project's own checks. Outside CI: about six hours on 8 to 12 cores. Every
 # step runs even when an earlier one failed, and the target fails at the end if any did. The layout
 # checks are steps of their own, since make stops a target's prerequisites at the first failure.
 # Once the partition's views are written, its sign-off runs beside the top's flow, which needs only the views.
-SIGNOFF_STEPS = signoff-top ir-phases scan-shift-link scan-shift-top xreset \
-                gray-report clock-report flat-timing floorplan-figures handoff
+# The steps that read only the layout (IR at the other bump phases, scan shift, the four-state reset runs)
+# run beside the top's sign-off; those that read its extraction run side by side after it. Each of these
+# steps writes its own log under build/logs, whose last lines are printed when it ends.
+SIGNOFF_BESIDE = ir-phases scan-shift-link scan-shift-top xreset
+SIGNOFF_AFTER  = gray-report clock-report flat-timing floorplan-figures handoff
+SIGNOFF_LOGS   = build/logs
 
 .PHONY: signoff signoff-link signoff-top handoff
 
+# $(1) steps to run side by side; appends each failed step to the shell's $$failed
+define side_by_side
+pids=""; \
+for step in $(1); do \
+    $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 & pids="$$pids $$step:$$!"; \
+done; \
+for entry in $$pids; do \
+    step=$${entry%:*}; \
+    wait $${entry#*:} || failed="$$failed $$step"; \
+    echo "== $$step (build/logs/$$step.log)"; tail -n 4 $(SIGNOFF_LOGS)/$$step.log; \
+done
+endef
+
 signoff:
+	mkdir -p $(SIGNOFF_LOGS)
 	failed=""; \
 	$(MAKE) --no-print-directory link-abstract || failed="$$failed link-abstract"; \
 	$(MAKE) --no-print-directory signoff-link & link_pid=$$!; \
-	$(MAKE) --no-print-directory top-final || failed="$$failed top-final"; \
+	$(MAKE) --no-print-directory top-eco || failed="$$failed top-eco"; \
 	wait $$link_pid || failed="$$failed signoff-link"; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	$(MAKE) --no-print-directory signoff-top & top_pid=$$!; \
+	$(call side_by_side,$(SIGNOFF_BESIDE)); \
+	wait $$top_pid || failed="$$failed signoff-top"; \
+	$(MAKE) --no-print-directory $(MENDED_LIBS) || failed="$$failed liberty"; \
+	$(call side_by_side,$(SIGNOFF_AFTER)); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff-link: link-final
