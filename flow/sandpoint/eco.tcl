@@ -119,6 +119,79 @@ if {$step eq "edit"} {
     }
     report_eco before
 
+    # SETUP
+    # Cells on the paths under the setup target at the slow corner go from LVT to SLVT. The two flavours share
+    # every pin and obstruction of their layout and differ only in the threshold implant, so no wire changes
+    # and the new cells need no placement. On T21's routed top this took setup at SS from -47.4 to -27.0 ps
+    # in one round of 860 cells, and the path left had no LVT cell (probe with sign-off's extraction). Clock
+    # tree cells stay as they are.
+    set setup_target [expr {[env_var_exists_and_non_empty ECO_SETUP_TARGET] ? $::env(ECO_SETUP_TARGET) : 5.0}]
+    set swapped {}
+    for {set round 1} {$round <= 4} {incr round} {
+        set count 0
+        set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                       -slack_max $setup_target]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set inst [get_cells -quiet -of_objects [get_property $point pin]]
+                if {$inst eq "" || [dict exists $swapped [get_full_name $inst]]} {
+                    continue
+                }
+                set master [get_property $inst ref_name]
+                if {![string match *_ASAP7_75t_L $master]} {
+                    continue
+                }
+                set faster [get_lib_cells -quiet */[string map {_75t_L _75t_SL} $master]]
+                if {$faster eq ""} {
+                    continue
+                }
+                set clock_driver 0
+                foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                        set clock_driver 1
+                    }
+                }
+                if {$clock_driver} {
+                    continue
+                }
+                replace_cell $inst [lindex $faster 0]
+                dict set swapped [get_full_name $inst] $master
+                incr count
+            }
+        }
+        utl::info FLW 966 "ECO: setup round $round, [llength $paths] endpoints under $setup_target ps, $count cells to SLVT."
+        if {$count == 0} {
+            break
+        }
+    }
+    set file [open $results/7_eco_swapped.txt w]
+    dict for {name master} $swapped {
+        puts $file "$name $master"
+    }
+    close $file
+    report_eco "after the SLVT swap"
+
+    # Long wires on the paths still under the target get a buffer halfway, with the slew buffers below. On
+    # T21 the one path left after the swap spent 94 ps in the wire from a port's input buffer (run E17).
+    set long_wires {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                      -slack_max $setup_target] {
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "input"} {
+                lassign $previous previous_pin previous_arrival
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net ne "" && $arrival - $previous_arrival > 40.0} {
+                    dict set long_wires [get_full_name $net] $net
+                }
+            }
+            set previous [list $pin $arrival]
+        }
+    }
+    utl::info FLW 974 "ECO: [dict size $long_wires] nets with more than 40 ps of wire on paths under $setup_target ps."
+
     # DELAY CELLS
     # Each cell's delay is read from the timer once it is in: the least of its rise and fall delays at the
     # fast corner towards hold, the most at the slow corner against setup. The starting figures only choose
@@ -153,21 +226,77 @@ if {$step eq "edit"} {
         lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     }
     set endpoints {}
+    set left_alone 0
     foreach entry $found {
         lassign $entry name hold
         set pin [get_pins -quiet $name]
         if {$pin eq "" || [dict exists $endpoints $name]} {
             continue
         }
-        # PHY port nets are left alone (flow/sandpoint/clock_post.tcl), and so is the clock tree.
+        # PHY port nets are left alone (flow/sandpoint/clock_post.tcl, where they are dont_touch), and so is
+        # the clock tree.
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq "" || [string match {[rt]x_data*} [get_full_name $net]]
+            || [[sta::sta_to_db_net $net] isDoNotTouch]
             || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            incr left_alone
             continue
         }
         dict set endpoints $name [list $hold [get_property $pin slack_max]]
     }
-    utl::info FLW 954 "ECO: [dict size $endpoints] endpoints under $hold_target ps of hold slack."
+    utl::info FLW 954 "ECO: [dict size $endpoints] endpoints under $hold_target ps of hold slack, $left_alone more on PHY port or clock nets left alone."
+
+    # SLEW
+    # Each net whose routed wire comes near the slew limit gets a buffer halfway between its driver and the
+    # centre of its loads, which then drives every load. The flow's repair_design, run here on the extracted
+    # top, judges wires by its own estimate and left 23 of T21's 25 pins over the limit. Clock nets and the
+    # PHY port nets stay as they are. The report is read line by line, and a line that is not understood
+    # stops the stage.
+    # The limit is read 10% tighter here: on T21 two more nets came out over it once their neighbours had
+    # been swapped and buffered (328 and 323 ps, run E17).
+    set slew_limit [expr {[env_var_exists_and_non_empty ECO_SLEW_LIMIT] ? $::env(ECO_SLEW_LIMIT) : 288.0}]
+    set_max_transition $slew_limit [current_design]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::teeStringEnd]
+    set slew_nets {}
+    foreach line [split $report "\n"] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            utl::error FLW 967 "ECO: slew report line not understood: $line"
+        }
+        if {[get_pins -quiet $pin_name] eq "" && [get_ports -quiet $pin_name] ne ""} {
+            utl::warn FLW 969 "ECO: slew at port $pin_name is left alone."
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+        if {$net eq ""} {
+            utl::error FLW 968 "ECO: no net at $pin_name"
+        }
+        dict set slew_nets [get_full_name $net] $net
+    }
+    set slew_nets [dict merge $slew_nets $long_wires]
+
+    # CLOCK PIN SLEW
+    # Register clock pins whose slew at the slow corner is over the target, grouped by their leaf net. The
+    # worst of T21 sat 25 to 29 um from a leaf buffer of a clock gate copy, on a leaf wire of 100 to 144 um
+    # that had detoured around an SRAM. Their slew barely changes with the corner (117.4 ps at SS, 111.4 at
+    # TT), so the typical corner's target is read at the slow one, less a margin.
+    set clock_pin_slew [expr {[env_var_exists_and_non_empty ECO_CLOCK_PIN_SLEW] ? $::env(ECO_CLOCK_PIN_SLEW) : 52.0}]
+    set slow_leaves {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $clock_pin_slew} {
+            continue
+        }
+        dict lappend slow_leaves [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
+    }
+    utl::info FLW 971 "ECO: [dict size $slow_leaves] clock leaf nets with register clock pins over $clock_pin_slew ps at the slow corner."
 
     # INSERTION
     # The smallest cell that covers what is left, else the largest, one after another at the pin itself (an
@@ -219,6 +348,66 @@ if {$step eq "edit"} {
     utl::info FLW 955 "ECO: [llength $new_cells] delay cells, $mended endpoints covered, $short short of the target."
     foreach cell $delay_cells {
         utl::info FLW 956 [format "ECO: %s last read %.1f ps fast, %.1f ps slow." $cell [dict get $early $cell] [dict get $late $cell]]
+    }
+
+    # Slew buffers, on the nets found above
+    set slew_buffers 0
+    dict for {name net} $slew_nets {
+        set db_net [sta::sta_to_db_net $net]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] || [string match {[rt]x_data*} $name]
+            || [llength $driver] != 1 || [llength $loads] == 0} {
+            utl::warn FLW 969 "ECO: slew on $name is left alone."
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $loads]
+        set location [list [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}] \
+                           [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]]
+        incr slew_buffers
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location $location \
+            -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
+        lappend new_cells [sta::sta_to_db_inst $buffer]
+    }
+    utl::info FLW 970 "ECO: [dict size $slew_nets] nets over $slew_limit ps of slew, $slew_buffers buffers."
+
+    # Clock pin buffers: one beside the slow pins of each leaf, driving them
+    set clock_buffers 0
+    dict for {name entries} $slow_leaves {
+        set net [sta::sta_to_db_net [get_nets -of_objects [lindex $entries 0 0]]]
+        if {[$net isDoNotTouch]} {
+            utl::warn FLW 972 "ECO: clock leaf $name is left alone."
+            continue
+        }
+        set loads {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $entries {
+            set pin [lindex $entry 0]
+            lappend loads $pin
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $loads]
+        set cell [expr {$count > 6 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+        incr clock_buffers
+        insert_buffer -buffer_cell $cell -load_pins $loads \
+            -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+            -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
+        lappend new_cells [sta::sta_to_db_inst $buffer]
+        utl::info FLW 973 [format "ECO: %s, %d clock pins, worst %.1f ps." $name $count \
+            [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]]
     }
 
     # PLACEMENT
@@ -296,7 +485,7 @@ for {set attempt 1} {1} {incr attempt} {
     if {!$failed} {
         break
     }
-    if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    if {$attempt > 6 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
         error $message
     }
     set iterm [$block findITerm $pin_name]

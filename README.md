@@ -100,7 +100,7 @@ Commands
 | command | what it does |
 |---|---|
 | `make test` | the CI test: benches, mutants and coverage at both levels, the reference model's self-test, the partition through placement with the flow's and the floorplan checks, and the early sign-off of both levels |
-| `make signoff` | every level from a clean checkout to GDS, the hold ECO on the routed top, `signoff run` at both levels (the top on the ECO's result), the project's own checks and the hand-off views; a few hours, outside CI |
+| `make signoff` | every level from a clean checkout to GDS, the ECO on the routed top, `signoff run` at both levels (the top on the ECO's result), the project's own checks and the hand-off views; the checks that read only the layout run beside the top's sign-off and the others side by side after it, each with its log in build/logs; about six hours on 8 to 12 cores, outside CI |
 | `make link-final`, `make top-final` | a level to GDS; `link-place`, `link-cts`, `link-route` stop earlier |
 | `make link-abstract` | the partition's LEF and its Liberty views, one corner a session |
 | `make scan-shift-link`, `make scan-shift-top`, `make xreset` | scan shift through every chain, the four-state reset simulation |
