@@ -131,3 +131,19 @@ edge without running along the band under the partitions: C5's trunk detoured th
 ``u_link0`` 37 ps late at the tree stage. The tree stage's estimate is also far from the global route's for
 the upper clock nets (S9: a median of 611 ps against 805 ps), which the fitted layer values of runs/rc_fit.rst
 were meant to close; no trial here used them.
+
+Trial C7
+--------
+
+C7 combined C3 and C5 on make signoff S10's placement (commit 8747303): the tree built with
+``-no_insertion_delay``, the partition pins taken off the net before it and fed after it by a trunk of BUFx12
+(one beside the mux, one for each pair of partitions, one 15 um below each pin, out of the band of core-side
+pins), and buffers between the mux and the register tree to bring the free registers to the partitions' pins
+plus the view latency. The tree step stopped at the first parasitics estimate after the tree, before any of the
+new code had run::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+It stopped the same way with the leaf split turned off, so the tree built without insertion delay is what the
+estimator refuses here (C3 stopped after the tree step and never reached that estimate). C7 was not pursued in
+this form.

@@ -524,6 +524,30 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
      - not read
      - not read
      - top_eco.rst
+   * - E17b, E17c
+     - top, ECO on T21 with the SLVT swap and slew buffers (E17c also clock pin buffers)
+     - 8747303 with flow/sandpoint/eco.tcl of 68cf45d before its last edits
+     - GDS (flow's final report passes the grid); not signed off
+     - -29.4 (SS, the stage's extraction)
+     - -29.4
+     - -15.4 (SS, PHY inputs left alone), -26.0 (FF)
+     - not read
+     - 0 (router)
+     - not read
+     - not read
+     - top_eco.rst
+   * - E17d
+     - top, the ECO's edit step of 68cf45d on T21
+     - 68cf45d
+     - edit step (route running while written)
+     - -27.0 after the swap (SS)
+     - -27.0
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - top_eco.rst
    * - C2, C3
      - top, tree-step trials on S9's placement
      - b2266fb with ``-delay_buffer_derate 0`` (C2) or ``-no_insertion_delay`` (C3)
@@ -556,6 +580,18 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
      - not read
      - not read
      - congestion, not judged
+     - not reached
+     - not read
+     - not read
+     - partition_clock.rst
+   * - C7
+     - top, tree-stage trial on S10's placement
+     - 8747303 with ``-no_insertion_delay`` and a partition trunk
+     - stopped in the tree step (EST-0104)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
      - not reached
      - not read
      - not read

@@ -324,3 +324,88 @@ result. ``record`` failed because ``runs/signoff.csv`` has no row for the scratc
 the items of the table above and the clock report's. The scratch configuration named no pending row, so these
 read as failures rather than open items. With this run, ``make signoff`` runs the stage and signs off its
 result (commit 2f5118c).
+
+Runs E17 on T21: setup, slew and clock pins
+-------------------------------------------
+
+T21 (make signoff S9, commit b2266fb) left three classes that a hold ECO does not touch: setup at SS (-47.4 ps,
+222 endpoints), slew over the 320 ps limit on 25 pins, and 20 register clock pins over the 60 ps clock-pin
+target at TT. Probes on T21's routed database with sign-off's extraction (the stage's own figures equal
+sign-off's to the tenth of a picosecond) showed the causes:
+
+- Setup: the failing paths are made of LVT cells. ASAP7's LVT and SLVT layouts differ only in the threshold
+  implant (every pin and obstruction of the two LEF views is the same), so a swap needs no placement and no
+  new wire. Swapping every LVT cell on the 223 failing paths (860 cells) left one path, at -27.0 ps, with no
+  LVT cell: ``scan_in[4]`` to ``u_spray.remap[45][0]/SI``, against the 850 ps bound from the scan inputs,
+  which spends 94 ps in the wire from the port's input buffer.
+- Slew: long nets with weak drivers, for example ``g_port[0].word_q[66]`` (INVx1, 107 um, 370 ps) and
+  ``net9464`` (BUFx2, 212 um, 11 loads, 488 ps at the far loads). The flow's ``repair_design`` run on the
+  extracted top mended 2 of the 25 pins, since it judges wires by its own estimate.
+- Clock pins: leaves of clock gate copies in banks 2 and 3, whose far register sits 25 to 29 um from the leaf
+  buffer on a wire of 100 to 144 um that detoured around an SRAM (117.4 ps at SS on
+  ``u_bank2.arrival_word[65]``, 111.4 ps at TT in sign-off). Their slew barely changes with the corner.
+
+``flow/sandpoint/eco.tcl`` now does, in its edit step and before any net changes: the SLVT swap, in rounds, on
+every path under 5 ps; a list of long wires (over 40 ps) on the paths still under it; the hold endpoints as
+before, leaving out the dont_touch PHY port nets, where the insertion had stopped (``RSZ-3017`` at
+``u_link0/rx_data[59]``); the nets over 288 ps of slew (the limit read 10% tighter); and the register clock
+pins over 52 ps at SS. Then it inserts the delay cells, a BUFx4 halfway between the driver and the loads'
+centre on each slew and long-wire net, and a BUFx4 (BUFx8 above six pins) beside the slow pins of each leaf.
+Ports and nets that a port drives are left alone. Each trial ran from S9's routed top in a folder of its own,
+at 4 threads, beside make signoff S10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - edits
+     - nets routed again
+     - detailed routing
+   * - E17b
+     - 1,235 cells to SLVT; 193 delay cells (190 endpoints covered, 6 short, 156 on PHY port nets left
+       alone); 12 slew buffers
+     - 409; 10 others changed shape, 0 of 3,146 clock nets
+     - 4,387 s, two restarts on ``DRT-1231``
+   * - E17c
+     - as E17b, and 12 clock leaf buffers for 22 register clock pins
+     - 433; 9 others changed shape, 0 clock nets
+     - 4,281 s, two restarts on ``DRT-1231``
+
+Both stopped twice in detailed routing on a scan enable pin without an access point
+(``u_ctrl.g_hold[1].pointer_q[60]/SE``, then ``u_ctrl.g_hold[0].pointer_q[121]/SE``), on nets that the edit
+had not touched; the stage removed those nets' wires and routed again, as it was written to. It now allows six
+such restarts. Both reached GDS (``PSM-0040`` on both supplies). Figures on the stage's own extraction after
+routing, against T21 (``[INFO FLW-0950]`` lines, and a report of the same session for slew and clock pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T21
+     - E17c
+   * - setup SS
+     - -47.4 ps, TNS -2,102.0 ps
+     - -29.4 ps, one endpoint (``u_spray.remap[45][0]/SI`` from ``scan_in[4]``)
+   * - setup FF
+     - +161.9 ps
+     - +177.9 ps
+   * - hold SS
+     - -14.5 ps, TNS -607.9 ps (PHY inputs of ``u_link0``)
+     - -15.4 ps, TNS -718.1 ps (the same pins, left alone)
+   * - hold FF
+     - -26.1 ps, TNS -127.8 ps
+     - -26.0 ps, TNS -64.4 ps (4 endpoints, ``u_bank3.side_word[19..23]``)
+   * - pins over 320 ps of slew
+     - 25, worst 487.9 ps
+     - 2, worst 328.2 ps (``_51891_/Y``, ``_51837_/Y``, not on T21's list)
+   * - register clock pins over 52 ps at SS
+     - 22, worst 117.4 ps
+     - 0
+
+The hold misses left at FF are bank 3's side-word registers, launched 147 ps earlier than they capture: the
+launching leaf sits below the clock gate copy of ``u_bank3.g_entry[0]``, the capturing one at the end of a
+leaf (``clkbuf_leaf_113_clk_regs``) with 85 ps of wire at FF. Their D pins also end setup-critical paths, so
+the stage had no room for a delay cell there. The two new slew pins led to the tighter reading of the limit;
+the scan-input path's long wire and that limit are in the stage as committed, and were run through the edit
+step alone (E17d: 4 long wires, 85 nets with them over 288 ps, 83 buffers; 21 fabric output ports and the
+two nets that scan input ports drive were left alone; 573 nets to route again).
