@@ -28,9 +28,13 @@ of commit b2266fb, runs/make_signoff.rst) built both levels to GDS in one uninte
   from -44.4 to -26.1 ps, and port skew from 109.3 to 57.1 ps; a new hold miss at SS (-14.5 ps on `u_link0`'s
   PHY inputs) came from a misplaced rx clock mux.
 
-Since S9's commit: `make signoff` runs the hold ECO and signs off its result (2f5118c, run E16 on S7's top), the
-rx clock muxes are placed beside their partitions' pins (51b2310), and the flat timing script takes sign-off's
-port reference (runs/flat_reference.rst). The first two have not been in a whole run.
+Since S9's commit: `make signoff` runs the ECO and signs off its result (2f5118c, run E16 on S7's top), the
+rx clock muxes are placed beside their partitions' pins (51b2310), the flat timing script takes sign-off's
+port reference (runs/flat_reference.rst), the checks after the top's flow run side by side (8747303), and the
+ECO also swaps LVT cells to SLVT on failing setup paths and buffers nets near the slew limit and slow register
+clock pins (68cf45d; on T21, run E17c: setup at SS -47.4 to -29.4 ps on one endpoint, 25 to 2 pins over the
+slew limit, no register clock pin over 52 ps at SS). Make signoff S10 at the head is under way and is not yet
+reported here.
 
 doc/release.rst says what a release 1.0 would contain and what stands between it and this run.
 
@@ -155,12 +159,15 @@ Each of these is open. None has been hidden by a waiver.
   worst 408.8 ps).
 - **Sign-off record.** runs/signoff.csv holds T19's figures, so T21's `record` check failed on seven of them
   (setup, cells, power, wire length among them).
-- **ECO stage.** `flow/sandpoint/eco.tcl` extracts in a session of its own, inserts delay cells at the hold
-  endpoints that have setup room, and routes only their nets with every clock wire kept. On T20 (run E16,
-  runs/top_eco.rst) it reached GDS with 0 routing violations in 47 minutes, and sign-off of its result read
-  hold at FF -37.5 ps (T20 -44.4) and at TT -13.3 ps (T20 -26.0); 399 of 576 endpoints had no setup room for
-  a delay cell. Since commit 2f5118c `make signoff` runs the ECO and signs off and hands off its result; no
-  whole run has done so yet.
+- **ECO stage.** `flow/sandpoint/eco.tcl` extracts in a session of its own, swaps LVT cells to SLVT on the
+  paths under 5 ps of setup (same layout, no new wires), inserts delay cells at the hold endpoints that have
+  setup room, buffers nets near the slew limit and long wires on the paths still failing, puts a buffer beside
+  register clock pins over 52 ps at SS, and routes only the changed nets with every clock wire kept. On T21
+  (run E17c, runs/top_eco.rst) it reached GDS with 0 clock nets changed; its own extraction read setup at SS
+  -29.4 ps on one endpoint (T21 -47.4 on 222), hold at FF -26.0 ps on four of bank 3's side-word registers,
+  whose D pins end setup-critical paths, and the PHY inputs of `u_link0` at SS (-15.4 ps), which it leaves
+  alone. Detailed routing took 72 minutes, with two restarts on pins without an access point. Sign-off of that
+  result has not been read here; on T20 (run E16) sign-off read what the stage read.
 - **Hand-off views.** `make handoff` on S7 wrote every view of both levels (GDS, LEF, Liberty at slow, typical
   and fast, netlist, SPEF at SS and FF, SDC of both modes) and compared each of the top's Liberty views with the
   routed top's port timing: inputs agree, but at the outputs the views are optimistic by more than the 10 ps
