@@ -90,6 +90,11 @@ proc report_eco {stage} {
     }
 }
 
+proc port_location {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 if {$step eq "extract"} {
     # EXTRACTION BEFORE
     # Only where sign-off's extraction of the routed top is not given (ECO_SPEF_SLOW, ECO_SPEF_FAST)
@@ -176,6 +181,19 @@ if {$step eq "edit"} {
     set long_wires {}
     foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
                       -slack_max $setup_target] {
+        # A path from an input port: the port's own wire, when its loads lie far from it. The scan inputs
+        # enter at the south edge, and their input buffers sat 108 um north of them in S10.
+        set start [get_property [lindex [get_property $path points] 0] pin]
+        if {[get_ports -quiet [get_full_name $start]] ne ""} {
+            set port_net [[[ord::get_db_block] findBTerm [get_full_name $start]] getNet]
+            lassign [port_location [get_full_name $start]] port_x port_y
+            foreach iterm [$port_net getITerms] {
+                lassign [$iterm getAvgXY] found x y
+                if {abs($x - $port_x) + abs($y - $port_y) > 50.0 * $dbu} {
+                    dict set long_wires [$port_net getName] [get_nets -of_objects $start]
+                }
+            }
+        }
         set previous ""
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
@@ -356,12 +374,17 @@ if {$step eq "edit"} {
         set db_net [sta::sta_to_db_net $net]
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set ports [$db_net getBTerms]
         if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] || [string match {[rt]x_data*} $name]
-            || [llength $driver] != 1 || [llength $loads] == 0} {
+            || [llength $driver] + [llength $ports] != 1 || [llength $loads] == 0} {
             utl::warn FLW 969 "ECO: slew on $name is left alone."
             continue
         }
-        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+        if {[llength $driver] == 1} {
+            lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+        } else {
+            lassign [port_location [[lindex $ports 0] getName]] driver_x driver_y
+        }
         set sum_x 0.0
         set sum_y 0.0
         foreach load $loads {
