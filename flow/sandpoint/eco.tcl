@@ -266,7 +266,7 @@ if {$step eq "edit"} {
 
     # SLEW
     # Each net whose routed wire comes near the slew limit gets a buffer halfway between its driver and the
-    # centre of its loads, which then drives every load. The flow's repair_design, run here on the extracted
+    # centre of its loads, which then drives every load, or a buffer every 70 um or so on a longer wire. The flow's repair_design, run here on the extracted
     # top, judges wires by its own estimate and left 23 of T21's 25 pins over the limit. Clock nets and the
     # PHY port nets stay as they are. The report is read line by line, and a line that is not understood
     # stops the stage.
@@ -393,13 +393,24 @@ if {$step eq "edit"} {
             set sum_y [expr {$sum_y + $y}]
         }
         set count [llength $loads]
-        set location [list [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}] \
-                           [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]]
-        incr slew_buffers
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location $location \
-            -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
-        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
-        lappend new_cells [sta::sta_to_db_inst $buffer]
+        set centre_x [expr {$sum_x / $count}]
+        set centre_y [expr {$sum_y / $count}]
+
+        # One buffer halfway, or one every 70 um or so on a longer wire (at most four), from the loads back
+        set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
+        set stages [expr {min(4, max(1, int($distance / 70.0)))}]
+        set targets $loads
+        for {set stage $stages} {$stage >= 1} {incr stage -1} {
+            set fraction [expr {double($stage) / ($stages + 1)}]
+            set location [list [expr {($driver_x + $fraction * ($centre_x - $driver_x)) / $dbu}] \
+                               [expr {($driver_y + $fraction * ($centre_y - $driver_y)) / $dbu}]]
+            incr slew_buffers
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $targets -location $location \
+                -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+            set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $targets 0]] -filter "direction == output"]]
+            lappend new_cells [sta::sta_to_db_inst $buffer]
+            set targets [get_pins "[get_full_name $buffer]/A"]
+        }
     }
     utl::info FLW 970 "ECO: [dict size $slew_nets] nets over $slew_limit ps of slew, $slew_buffers buffers."
 
