@@ -371,6 +371,12 @@ if {$step eq "edit"} {
     # Slew buffers, on the nets found above
     set slew_buffers 0
     dict for {name net} $slew_nets {
+        # A net can be gone by now: a delay cell at its only load moves that load onto a net of its own.
+        set net [get_nets -quiet $name]
+        if {$net eq "" || [sta::sta_to_db_net $net] eq "NULL"} {
+            utl::warn FLW 969 "ECO: net $name is gone, its slew is left alone."
+            continue
+        }
         set db_net [sta::sta_to_db_net $net]
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -418,7 +424,7 @@ if {$step eq "edit"} {
     set clock_buffers 0
     dict for {name entries} $slow_leaves {
         set net [sta::sta_to_db_net [get_nets -of_objects [lindex $entries 0 0]]]
-        if {[$net isDoNotTouch]} {
+        if {$net eq "NULL" || [$net isDoNotTouch]} {
             utl::warn FLW 972 "ECO: clock leaf $name is left alone."
             continue
         }
