@@ -409,3 +409,46 @@ the stage had no room for a delay cell there. The two new slew pins led to the t
 the scan-input path's long wire and that limit are in the stage as committed, and were run through the edit
 step alone (E17d: 4 long wires, 85 nets with them over 288 ps, 83 buffers; 21 fabric output ports and the
 two nets that scan input ports drive were left alone; 573 nets to route again).
+
+Sign-off then ran on E17c's database and GDS from a checkout of the head whose build folder pointed at S9's
+levels and E17c's result (``signoff run signoff/sandpoint.toml -j 4``, its own output folder), beside make
+signoff S10. It was stopped once the timing, electrical and clock items had been read, with DRC and IR still
+running, so it has no verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - T21
+     - E17c
+   * - setup func SS
+     - -47.4 ps, 222 endpoints
+     - -24.5 ps, 1 endpoint (``scan_in[4]`` to ``u_spray.remap[45][0]/SI``)
+   * - hold func SS / TT / FF
+     - -14.5 / -0.8 / -26.1 ps
+     - -15.4 (124 PHY inputs of ``u_link0``) / -0.6 (1) / -26.0 ps (5)
+   * - hold shift TT / FF
+     - met / -11.3 ps (54)
+     - -1.8 (1) / -12.8 ps (43, ``fin_flit`` to ``u_ingress.port_flit``)
+   * - slew at SS
+     - 25 pins, worst 487.9 ps
+     - 2 pins, worst 328.1 ps
+   * - clock-pin slew at TT
+     - 111.4 ps on 20 pins
+     - met
+   * - port skew at SS
+     - 57.1 ps on 78 of 263
+     - 57.1 ps on 78 of 263
+
+Size, placement, design, structure, grid, crossings, LVS, equivalence, parasitics, corners, power, SDC,
+constrained and coverage passed. The shift mode's hold misses at the fabric input registers are not seen by
+the stage, which times the flow's mode: a list of hold endpoints taken in the stage's session with the shift
+mode's constraints held none of them (322 endpoints under 8 ps, most of them PHY outputs), so the ports'
+reference there is not sign-off's, and that list was not kept.
+
+E17d (the edit step of commit 68cf45d, then routed the same way) read on its own extraction: setup at SS
+-12.8 ps on ``u_inflight.read_expected[6]`` and -6.4 ps on the scan-input path (from -29.4), no pin over the
+slew limit, no register clock pin over 52 ps at SS, hold at FF -26.0 ps on the same four side-word registers
+and at SS -18.6 ps on ``u_link0``'s PHY inputs. One clock leaf's wire changed shape (``FLW-0964``), under the
+stage's 1% bound.
+
