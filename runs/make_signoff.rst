@@ -713,3 +713,40 @@ four-state reset runs on the RTL of both levels and on the partition's netlist. 
 ``make handoff`` had not finished when this record was written, so the hand-off views of S9 were not read, and
 the figures above are those of the head's scripts.
 
+
+Tenth make signoff (run S10: partition L16, top T22)
+====================================================
+
+Run S10 (``make signoff NUM_CORES=8 SIGNOFF_CORES=12``, fresh clone of commit 8747303 into an empty build
+folder, started 00:59) is the first whole run with the rx clock muxes placed beside their partition pins
+(51b2310), the ECO in ``make signoff`` (2f5118c), and the checks after the top's flow side by side (8747303).
+Before its ECO began, the checkout was moved to commit 61e5995, whose changes to the flow's inputs are in
+``flow/sandpoint/eco.tcl`` alone (the SLVT swap, slew, long-wire and clock pin buffers of runs/top_eco.rst, E17),
+so every stage before the ECO is the same as a clean run of that commit.
+
+- The partition was routed and its views written by 01:29. L16: ``SIGNOFF PASS sandpoint_link: 28 passed``,
+  every figure equal to L15's (setup +12.0 ps, hold +3.3 ps at the worst mode and corner, 22,574 placed
+  cells, 6.92 mW, IR 0.107%).
+- The top, T22: placement by 01:53 (each rx mux placed under its partition's pin, ``FLW-0988``), the tree by
+  02:28 (175 delay buffers; free registers' median 608.7 ps; 2,862 hold buffers in the repair after it),
+  global routing and its repair by 04:03 (0 overflow, 885.4 mm; setup left at -141.0 ps on two scan-input
+  paths, hold at -19.0 ps on ``u_spray.remap[45][0]/SI``), detailed routing by 05:03 with 0 violations
+  (766.9 mm, 658,951 vias), GDS at 05:15.
+- The ECO's first call stopped in its edit step::
+
+      [WARNING STA-0101] object 'NULL' not found.
+      Error: eco.tcl, 488 invalid command name "NULL"
+
+  on a slew net that a delay cell had emptied before its buffer was placed. Since ``signoff-top`` depends on
+  the ECO, make signoff would have gone on to checks without a top to read, so it was stopped at 05:25, the
+  stage was mended (commit 3a1230b, which changes only that loop), the checkout moved to it, and ``make
+  top-eco`` run again in the same build folder.
+
+The ECO's own extraction of T22 before any edit, which on T20 and T21 equalled sign-off's figures, read::
+
+    [INFO FLW-0950] ECO before, slow: setup WNS -55.6 ps, TNS -1598.1 ps, hold WNS -15.3 ps, TNS -15.3 ps.
+    [INFO FLW-0950] ECO before, fast: setup WNS 87.3 ps, TNS 0.0 ps, hold WNS -8.4 ps, TNS -138.8 ps.
+    [INFO FLW-0954] ECO: 364 endpoints under 8.0 ps of hold slack, 0 more on PHY port or clock nets left alone.
+
+No hold endpoint lies on a PHY port net any more: the rx_clk0 mux beside its pin removed T21's 119 PHY input
+misses at SS.
