@@ -17,24 +17,31 @@ database, as `make pictures` does): the four link partitions under the PHY port 
 eight bank SRAMs in pairs below them, the in-flight store's two SRAMs at the east edge, receive-side logic blue,
 send-side red, the merge orange.
 
-**It is not signed off, and release 1.0 has not been made.** The last `make signoff` (run S9, a clean checkout
-of commit b2266fb, runs/make_signoff.rst) built both levels to GDS in one uninterrupted run and signed both off.
+**It is not signed off, and release 1.0 has not been made.** The last whole `make signoff` with a verdict at
+both levels is S9 (a clean checkout of commit b2266fb, runs/make_signoff.rst):
 
 - The partition (run L15) is signed off: `SIGNOFF PASS sandpoint_link: 28 passed`.
 - The top (run T21) ends `SIGNOFF FAIL sandpoint (not signed off): 26 passed; failed: gatesim, record; open: slack, clocks, electrical`. `gatesim` passed every test on both netlists, the restart case included, and
   failed only on its pending row, which had nothing left under it and is now removed. `record` failed because
-  runs/signoff.csv still held T19's figures, and T21's differ (setup, cells, power, wire length). Setup at SS
-  went from -162.5 to -47.4 ps (1,117 to 222 endpoints) with the per-bank read address register, hold at FF
-  from -44.4 to -26.1 ps, and port skew from 109.3 to 57.1 ps; a new hold miss at SS (-14.5 ps on `u_link0`'s
-  PHY inputs) came from a misplaced rx clock mux.
+  runs/signoff.csv still held T19's figures, and T21's differ (setup, cells, power, wire length).
 
-Since S9's commit: `make signoff` runs the ECO and signs off its result (2f5118c, run E16 on S7's top), the
-rx clock muxes are placed beside their partitions' pins (51b2310), the flat timing script takes sign-off's
-port reference (runs/flat_reference.rst), the checks after the top's flow run side by side (8747303), and the
-ECO also swaps LVT cells to SLVT on failing setup paths and buffers nets near the slew limit and slow register
-clock pins (68cf45d; on T21, run E17c: setup at SS -47.4 to -29.4 ps on one endpoint, 25 to 2 pins over the
-slew limit, no register clock pin over 52 ps at SS). Make signoff S10 at the head is under way and is not yet
-reported here.
+Make signoff S10 (a clean checkout of commit 8747303, moved to 61e5995 before its ECO, whose only change to
+the flow's inputs is the ECO script) is the first whole run with the ECO and with the rx clock muxes beside
+their partition pins. Its partition, L16, is signed off again (`SIGNOFF PASS sandpoint_link: 28 passed`,
+figures equal to L15's). Its top, T22, routed with 0 violations; the ECO's first call stopped on a script
+error (mended in 3a1230b) and was run again in the same build folder, and the top's sign-off of the ECO's
+result had not finished when this was written. Sign-off of T22 before the ECO, run from a scratch checkout on
+S10's folders, read setup at SS -60.2 ps (170 endpoints, the worst a scan input's path), hold -5.8 / -1.9 /
+-8.1 ps at SS / TT / FF (42 endpoints at FF), and no PHY input miss: the misplaced rx mux of T21 is gone.
+The figures in the table below are still S9's.
+
+Since S9's commit: `make signoff` runs the ECO and signs off its result (2f5118c), the rx clock muxes are
+placed beside their partitions' pins (51b2310), the flat timing script takes sign-off's port reference
+(runs/flat_reference.rst), the checks after the top's flow run side by side (8747303), and the ECO also swaps
+LVT cells to SLVT on failing setup paths, buffers nets near the slew limit and long wires, and puts a buffer
+beside slow register clock pins (68cf45d to 3a1230b). On T21 (run E17c, runs/top_eco.rst) sign-off of the
+ECO's result read setup at SS -24.5 ps on one endpoint (T21 -47.4 on 222), 2 pins over the slew limit (25),
+and the clock-pin slew item met (111.4 ps on 20 pins).
 
 doc/release.rst says what a release 1.0 would contain and what stands between it and this run.
 
