@@ -24,11 +24,16 @@ Contents
 The candidate run
 -----------------
 
-Make signoff S9 (a clean checkout of commit b2266fb, runs/make_signoff.rst) is the latest whole run, and ran
-without interruption. Its figures are those of the README's table. Commits after b2266fb change three things
-that the next run will build: the hold ECO on the routed top is part of ``make signoff`` and its result is what
-is signed off (2f5118c), the rx clock muxes are placed beside their partitions' pins (51b2310), and the flat
-timing script takes sign-off's port reference pin (60f8816).
+Make signoff S9 (a clean checkout of commit b2266fb, runs/make_signoff.rst) is the latest whole run with a
+verdict at both levels, and ran without interruption. Its figures are those of the README's table. Make
+signoff S10 (a clean checkout of commit 8747303, moved to 61e5995 before its ECO) signed the partition off
+again (L16, figures equal to L15's) and routed the top (T22) with 0 violations. Its ECO stopped on a script
+error, was mended (3a1230b) and run again in the same build folder, and the sign-off of its result was not
+finished when this page was written, so S10 is not yet the candidate. Commits after b2266fb change four things
+that S10 is the first to build: the ECO on the routed top is part of ``make signoff`` and its result is what
+is signed off (2f5118c), the rx clock muxes are placed beside their partitions' pins (51b2310), the ECO also
+swaps LVT to SLVT on failing setup paths and buffers slew, long-wire and clock-pin nets (68cf45d to
+3a1230b), and the checks after the top's flow run side by side (8747303).
 
 .. list-table::
    :header-rows: 1
