@@ -90,11 +90,6 @@ proc report_eco {stage} {
     }
 }
 
-proc port_location {name} {
-    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 if {$step eq "extract"} {
     # EXTRACTION BEFORE
     # Only where sign-off's extraction of the routed top is not given (ECO_SPEF_SLOW, ECO_SPEF_FAST)
@@ -181,19 +176,6 @@ if {$step eq "edit"} {
     set long_wires {}
     foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
                       -slack_max $setup_target] {
-        # A path from an input port: the port's own wire, when its loads lie far from it. The scan inputs
-        # enter at the south edge, and their input buffers sat 108 um north of them in S10.
-        set start [get_property [lindex [get_property $path points] 0] pin]
-        if {[get_ports -quiet [get_full_name $start]] ne ""} {
-            set port_net [[[ord::get_db_block] findBTerm [get_full_name $start]] getNet]
-            lassign [port_location [get_full_name $start]] port_x port_y
-            foreach iterm [$port_net getITerms] {
-                lassign [$iterm getAvgXY] found x y
-                if {abs($x - $port_x) + abs($y - $port_y) > 50.0 * $dbu} {
-                    dict set long_wires [$port_net getName] [get_nets -of_objects $start]
-                }
-            }
-        }
         set previous ""
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
@@ -266,7 +248,7 @@ if {$step eq "edit"} {
 
     # SLEW
     # Each net whose routed wire comes near the slew limit gets a buffer halfway between its driver and the
-    # centre of its loads, which then drives every load, or a buffer every 70 um or so on a longer wire. The flow's repair_design, run here on the extracted
+    # centre of its loads, which then drives every load. The flow's repair_design, run here on the extracted
     # top, judges wires by its own estimate and left 23 of T21's 25 pins over the limit. Clock nets and the
     # PHY port nets stay as they are. The report is read line by line, and a line that is not understood
     # stops the stage.
@@ -380,17 +362,12 @@ if {$step eq "edit"} {
         set db_net [sta::sta_to_db_net $net]
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-        set ports [$db_net getBTerms]
         if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] || [string match {[rt]x_data*} $name]
-            || [llength $driver] + [llength $ports] != 1 || [llength $loads] == 0} {
+            || [llength $driver] != 1 || [llength $loads] == 0} {
             utl::warn FLW 969 "ECO: slew on $name is left alone."
             continue
         }
-        if {[llength $driver] == 1} {
-            lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-        } else {
-            lassign [port_location [[lindex $ports 0] getName]] driver_x driver_y
-        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
         set sum_x 0.0
         set sum_y 0.0
         foreach load $loads {
@@ -399,24 +376,13 @@ if {$step eq "edit"} {
             set sum_y [expr {$sum_y + $y}]
         }
         set count [llength $loads]
-        set centre_x [expr {$sum_x / $count}]
-        set centre_y [expr {$sum_y / $count}]
-
-        # One buffer halfway, or one every 70 um or so on a longer wire (at most four), from the loads back
-        set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
-        set stages [expr {min(4, max(1, int($distance / 70.0)))}]
-        set targets $loads
-        for {set stage $stages} {$stage >= 1} {incr stage -1} {
-            set fraction [expr {double($stage) / ($stages + 1)}]
-            set location [list [expr {($driver_x + $fraction * ($centre_x - $driver_x)) / $dbu}] \
-                               [expr {($driver_y + $fraction * ($centre_y - $driver_y)) / $dbu}]]
-            incr slew_buffers
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $targets -location $location \
-                -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
-            set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $targets 0]] -filter "direction == output"]]
-            lappend new_cells [sta::sta_to_db_inst $buffer]
-            set targets [get_pins "[get_full_name $buffer]/A"]
-        }
+        set location [list [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}] \
+                           [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]]
+        incr slew_buffers
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location $location \
+            -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
+        lappend new_cells [sta::sta_to_db_inst $buffer]
     }
     utl::info FLW 970 "ECO: [dict size $slew_nets] nets over $slew_limit ps of slew, $slew_buffers buffers."
 
