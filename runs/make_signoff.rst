@@ -750,3 +750,19 @@ The ECO's own extraction of T22 before any edit, which on T20 and T21 equalled s
 
 No hold endpoint lies on a PHY port net any more: the rx_clk0 mux beside its pin removed T21's 119 PHY input
 misses at SS.
+
+Run again at 3a1230b, the ECO's edit step swapped 883 cells to SLVT in three rounds (setup at SS -55.6 to
+-44.9 ps), placed 364 delay cells (362 endpoints covered), 80 slew and long-wire buffers on 70 nets and 6
+clock pin buffers, and routed 707 nets again in 4,224 s, with two restarts on scan enable pins without an
+access point; 39 other nets changed shape, one of them a clock leaf. Its extraction after routing read::
+
+    [INFO FLW-0950] ECO after, slow: setup WNS -134.9 ps, TNS -161.0 ps, hold WNS -16.2 ps, TNS -16.2 ps.
+    [INFO FLW-0950] ECO after, fast: setup WNS 106.3 ps, TNS 0.0 ps, hold WNS -12.5 ps, TNS -46.2 ps.
+
+Setup TNS fell from -1,598.1 to -161.0 ps and two endpoints are left, but the worst got worse: the path from
+``scan_in[6]`` to ``u_inflight.g_slot[1].word_q[95]/SI`` (against the 850 ps bound from the scan inputs) now
+runs through a buffer on the port's own wire (60.3 ps) and three repeaters on the wire to the register (42.1,
+45.7 and 59.2 ps), the additions of commits 1daa69d and 61e5995, where before it had one input buffer and one
+BUFx24. Each repeater costs more than the wire it divides. Commit 12741ca takes both additions out again and
+keeps the single buffer halfway, which took T21's like path from -29.4 to -6.4 ps (E17d). The second endpoint
+is ``u_bank0.g_entry[1].word[139]/SI`` at -26.1 ps, from the same bound.

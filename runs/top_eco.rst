@@ -452,3 +452,8 @@ slew limit, no register clock pin over 52 ps at SS, hold at FF -26.0 ps on the s
 and at SS -18.6 ps on ``u_link0``'s PHY inputs. One clock leaf's wire changed shape (``FLW-0964``), under the
 stage's 1% bound.
 
+
+Two later additions, a buffer on an input port's own wire when its loads lie far away (1daa69d) and a buffer
+every 70 um on a longer wire (61e5995), were run through the edit step only (E17e, E17f: 85 and 97 buffers,
+placement legal) and then in S10's ECO, where they made the scan input path to
+``u_inflight.g_slot[1].word_q[95]/SI`` 79 ps worse (runs/make_signoff.rst, S10). They are taken out in 12741ca.
