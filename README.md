@@ -29,8 +29,11 @@ Make signoff S10 (a clean checkout of commit 8747303, moved to 61e5995 before it
 the flow's inputs is the ECO script) is the first whole run with the ECO and with the rx clock muxes beside
 their partition pins. Its partition, L16, is signed off again (`SIGNOFF PASS sandpoint_link: 28 passed`,
 figures equal to L15's). Its top, T22, routed with 0 violations; the ECO's first call stopped on a script
-error (mended in 3a1230b) and was run again in the same build folder, and the top's sign-off of the ECO's
-result had not finished when this was written. Sign-off of T22 before the ECO, run from a scratch checkout on
+error (mended in 3a1230b) and was run again in the same build folder. On its own extraction the ECO took
+setup TNS at SS from -1.60 to -0.16 ns and left two endpoints, but made the worst, a scan input's path,
+worse (-55.6 to -134.9 ps) with a port buffer and repeaters that commit 12741ca takes out again; hold read
+-16.2 ps at SS (1 endpoint) and -12.5 ps at FF. The top's sign-off of the ECO's result had not finished when
+this was written. Sign-off of T22 before the ECO, run from a scratch checkout on
 S10's folders, read setup at SS -60.2 ps (170 endpoints, the worst a scan input's path), hold -5.8 / -1.9 /
 -8.1 ps at SS / TT / FF (42 endpoints at FF), and no PHY input miss: the misplaced rx mux of T21 is gone.
 The figures in the table below are still S9's.
