@@ -766,3 +766,31 @@ runs through a buffer on the port's own wire (60.3 ps) and three repeaters on th
 BUFx24. Each repeater costs more than the wire it divides. Commit 12741ca takes both additions out again and
 keeps the single buffer halfway, which took T21's like path from -29.4 to -6.4 ps (E17d). The second endpoint
 is ``u_bank0.g_entry[1].word[139]/SI`` at -26.1 ps, from the same bound.
+
+The rest of make signoff's recipe after the ECO (the top's sign-off with the layout-only checks beside it,
+then the extraction-based checks side by side) was started by hand at 06:59 in the same build folder, with
+the commands of the recipe. The top's sign-off items read so far (T22 after the ECO; T21 for comparison):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - T21 (S9, no ECO)
+     - T22 after the ECO (S10)
+   * - setup func SS
+     - -47.4 ps, 222 endpoints, -2.09 ns
+     - -148.7 ps, 2 endpoints, -0.19 ns (both scan input paths, ``scan_in[6]`` the worst)
+   * - hold func SS / TT / FF
+     - -14.5 / -0.8 / -26.1 ps
+     - -6.2 (``scan_in[4]`` to ``u_spray.remap[45][0]/SI``) / met / -12.5 ps (3 endpoints)
+   * - hold shift SS / TT / FF
+     - met / met / -11.3 ps (54)
+     - -22.2 (2) / -8.9 (1) / -4.1 ps (1), the same scan input path
+   * - slew
+     - 25 pins at SS (worst 487.9 ps), 12 at TT and FF
+     - 26 pins at SS (worst 351.7 ps), none at TT and FF
+   * - clocks (port skew, clock-pin slew at TT)
+     - open: 57.1 ps against 47.1; 111.4 ps on 20 pins against 60
+     - every item met; the check failed only because its pending row had nothing left under it (removed)
+
+Grid, crossings, equivalence, parasitics, corners, LVS, macros, exceptions, constrained, SDC and bench passed.
