@@ -167,9 +167,12 @@ Each of these is open. None has been hidden by a waiver.
   register by about 200 ps to meet the partitions, which sit on its macro tree about 350 ps after the clock
   mux (187 delay buffers); trial C5 took the partitions off that tree and every register came 125 ps earlier
   at the tree stage, but its trunk detoured under the partitions at global route (runs/partition_clock.rst).
-  Not yet in the flow. tx_clk and the rx clocks meet their targets.
+  Not yet in the flow. tx_clk and the rx clocks meet their targets. In S10's top after the ECO, sign-off's
+  port skew and clock-pin slew items are met (the ECO's buffers beside slow clock pins); the flat insertion and
+  skew of the clock report were not yet read there.
 - **Slew.** T21: 25 pins over 320 ps at SS (worst `_57681_/A2`, 487.9 ps), 12 at TT and FF (T20: 24 pins,
-  worst 408.8 ps).
+  worst 408.8 ps). S10's top after the ECO: 26 pins at SS (worst 351.7 ps), none at TT and FF; on T21 the same
+  stage had left 2 (E17c), so part of S10's may come from the ECO's own buffers, which has not been read yet.
 - **Sign-off record.** runs/signoff.csv holds T19's figures, so T21's `record` check failed on seven of them
   (setup, cells, power, wire length among them).
 - **ECO stage.** `flow/sandpoint/eco.tcl` extracts in a session of its own, swaps LVT cells to SLVT on the
