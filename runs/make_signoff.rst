@@ -794,3 +794,10 @@ the commands of the recipe. The top's sign-off items read so far (T22 after the 
      - every item met; the check failed only because its pending row had nothing left under it (removed)
 
 Grid, crossings, equivalence, parasitics, corners, LVS, macros, exceptions, constrained, SDC and bench passed.
+
+By 08:20 the top's sign-off had also passed coverage, power, IR, routing and gatesim (every test on both
+netlists), with DRC, mutants and the last items still running, so S10 has no verdict for the top. Beside it,
+scan shift passed at both levels (``SCAN SHIFT PASS: sandpoint_link, 8 chains, 1626 shift cycles`` and
+``sandpoint, 8 chains, 8872 shift cycles``, the top on the ECO's netlist), the four-state reset runs passed,
+and IR with the rails swapped read 1.64% on VDD and 1.78% on VSS (within 2.5%); the shifted phase and the
+project's layout reports and hand-off views had not run to their end.
