@@ -801,3 +801,8 @@ scan shift passed at both levels (``SCAN SHIFT PASS: sandpoint_link, 8 chains, 1
 ``sandpoint, 8 chains, 8872 shift cycles``, the top on the ECO's netlist), the four-state reset runs passed,
 and IR with the rails swapped read 1.64% on VDD and 1.78% on VSS (within 2.5%); the shifted phase and the
 project's layout reports and hand-off views had not run to their end.
+
+By 08:33 DRC, mutants, RTL, levels and goals had passed as well; the planted fault (``faults``) and
+``record`` were still running. Apart from those two, the top's open items are ``slack`` (the two scan input
+paths and three FF hold endpoints above), ``electrical`` (26 slew pins at SS), and ``clocks`` failing only on
+its emptied pending row.

@@ -36,9 +36,9 @@ worse (-55.6 to -134.9 ps) with a port buffer and repeaters that commit 12741ca 
 was written, had read: setup at SS -148.7 ps on the two scan input paths alone (T21 -47.4 on 222), hold -6.2
 ps at SS on one scan input path and -12.5 ps at FF on 3 endpoints (TT met), 26 pins over the slew limit at SS
 (worst 351.7 ps, none at TT and FF), and every clocks item met: port skew and clock-pin slew are closed and
-their pending row is removed. Coverage, power, IR, routing, LVS, equivalence and gatesim also passed; DRC,
-mutants and the project's layout reports had not finished when this was written, so S10 gives no verdict for
-the top. Scan shift through every chain passed at both levels on S10's netlists. Sign-off of T22 before the ECO, run from a scratch checkout on
+their pending row is removed. Coverage, power, IR, routing, LVS, equivalence, gatesim, DRC, mutants, RTL,
+levels and goals also passed; the planted fault, the record and the project's layout reports had not
+finished when this was written, so S10 gives no verdict for the top. Scan shift through every chain passed at both levels on S10's netlists. Sign-off of T22 before the ECO, run from a scratch checkout on
 S10's folders, read setup at SS -60.2 ps (170 endpoints, the worst a scan input's path), hold -5.8 / -1.9 /
 -8.1 ps at SS / TT / FF (42 endpoints at FF), and no PHY input miss: the misplaced rx mux of T21 is gone.
 The figures in the table below are still S9's.
