@@ -145,13 +145,27 @@ if {$mode eq "shift"} {
 
     # SCAN PORTS OUTSIDE SHIFT
     # scan_in reaches only the scan inputs of the chain heads and scan_out only a partition's lockup
-    # latch, and neither carries data while scan_en is 0, so they have no budget here. They are timed
-    # against the mean arrival of core_clk and bounded like a crossing, because a chain may end on
-    # another clock.
-    set_input_delay {*}$core 0 $scan_in
+    # latch, and neither carries data while scan_en is 0, so they have no budget here. Both are bounded
+    # like a crossing, because a chain may end on another clock. scan_in is counted from core_clk's port,
+    # as the resets are: counted from the mean register arrival, the bound left about 190 ps for the
+    # wire from the south-edge pins to chain heads up to 150 um away (run T22). It has no hold check
+    # against the functional clocks, since every SE reads 0 here (proved by make flat-timing).
+    set_input_delay -clock core_clk 0 $scan_in
     set_output_delay {*}$core 0 $scan_out
     set_max_delay 850 -ignore_clock_latency -from $scan_in
     set_max_delay 850 -ignore_clock_latency -to $scan_out
+    set_false_path -hold -from $scan_in -to [get_clocks {core_clk tx_clk rx_clk*}]
+
+    # SHIFT HOLD AT THE PORTS IN THE FLOW
+    # With the tree built, the flow also holds every data port to the tester's early edge on scan_clk, as
+    # the partition's flow does, so that shift-mode hold at the ports is repaired with the functional
+    # paths. Setup against scan_clk has 3 ns of budget in a 10 ns cycle and is left to sign-off.
+    if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built
+        && ![info exists ::timing_view]} {
+        set tester [port_reference scan_clk]
+        set_input_delay {*}$tester -min 0 -add_delay [concat $reset_ports $phy_in $fabric_in $scan_in]
+        set_output_delay {*}$tester -min 0 -add_delay [concat $phy_out $fabric_out $scan_out]
+    }
 
     # CHAIN HAND-OFFS
     # A chain enters each partition on a tree of its own, from a lockup latch on the tree before it.

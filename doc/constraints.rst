@@ -43,7 +43,10 @@ Sign-off sets ``SIGNOFF_MODE``. In ``func`` the SDC holds ``scan_en`` at 0 and i
 partition, ``shift`` creates ``scan_clk`` on all three clock pins, because the top's clock muxes put it
 there. The flow reads the same file without ``SIGNOFF_MODE`` and gets the functional clocks with
 ``scan_en`` left free, so that placement and hold repair also see the scan paths. At the top the flow
-mode adds ``scan_clk`` behind the six muxes, physically exclusive with the functional clocks.
+mode adds ``scan_clk`` behind the six muxes, physically exclusive with the functional clocks. Once the tree
+is built, the flow at both levels also holds every data port to the tester's early edge on ``scan_clk``
+(a minimum delay of 0 against the mean scan_clk arrival), so that the repairs and the top's ECO see the
+shift-mode hold at the ports that sign-off times.
 
 Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Cells and nets carry 5% early and late
 derates, and the SRAMs, which have a typical view only, carry 10%.
@@ -154,9 +157,17 @@ Exceptions
      - both levels
      - asynchronous inputs sampled by a reset synchronizer
    * - ``set_max_delay 850`` from ``scan_in`` and to ``scan_out``, delays of 0 against ``core_clk``
-     - both levels, flow and func
+     - partition, flow and func
      - the scan ports carry no data while ``scan_en`` is 0, and a chain may run on another clock; the
        bound exempts them from a port budget in func
+   * - ``set_max_delay 850`` from ``scan_in``, counted from ``core_clk``'s port, and no hold check from it
+       to the functional clocks; ``set_max_delay 850`` to ``scan_out``
+     - top, flow and func
+     - as at the partition. Counted from the mean register arrival (about 650 ps), the bound left about
+       190 ps for the wire from the south-edge pins to chain heads up to 150 um away (run T22). No SI pin
+       is sampled while ``scan_en`` is 0: ``make flat-timing`` proves on both levels' netlists that every
+       SDFH's SE comes from ``scan_en`` through buffers only and reads 0 in func, and fails otherwise.
+       Shift mode times ``scan_in`` both ways against the tester
    * - ``set_max_delay 850`` and no hold check through the ``u_link*/scan_in`` pins whose chain changes
        clock there (every rx chain, and the tx chains at ``u_link0``), found by the clock pin that times
        each pin

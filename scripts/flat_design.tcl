@@ -145,13 +145,15 @@ if {$mode eq "func"} {
     puts "flat: [llength $handoffs] chain hand-offs into a partition cross clocks"
 }
 
-# SCAN FLIP-FLOP DATA PINS IN SHIFT
+# SCAN ENABLE
 # SDFH's Liberty gives D two hold checks conditioned on !SE and one with no condition. With SE held at 1,
 # OpenSTA disables the two conditioned checks but keeps the default one, which it drops only when another
 # check between the same pins is enabled. Shift then times D pins that the flop does not sample, across
 # the rx and core trees that scan_clk reaches about 300 ps apart. Each D hold check from a register is
 # removed in shift, as in the top's constraints, but only on flops whose SE is driven from the scan_en port
 # through buffers alone and reads 1 here. Any other SE fails the run. Paths from the ports keep their check.
+# In func the same walk must find SE at 0 on every flop, since the top's constraints take the hold check
+# from scan_in to the functional clocks on the ground that no SI pin is sampled there.
 proc enable_source {net} {
     global enable_sources
     set name [get_full_name $net]
@@ -176,7 +178,8 @@ proc enable_source {net} {
     return $result
 }
 
-if {$mode eq "shift"} {
+if {$mode in {func shift}} {
+    set enable_value [dict get {func 0 shift 1} $mode]
     set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
     set unproven {}
     set data_pins {}
@@ -184,8 +187,8 @@ if {$mode eq "shift"} {
         set name [get_full_name $flop]
         set enable [get_pins $name/SE]
         set fault [enable_source [$enable net]]
-        if {$fault eq "" && [sta::pin_sim_logic_value $enable] ne "1"} {
-            set fault "$name/SE is not 1 under case analysis"
+        if {$fault eq "" && [sta::pin_sim_logic_value $enable] ne $enable_value} {
+            set fault "$name/SE is not $enable_value under case analysis"
         }
         if {$fault ne ""} {
             lappend unproven "$name/SE: $fault"
@@ -193,7 +196,7 @@ if {$mode eq "shift"} {
         }
         lappend data_pins [get_pins $name/D]
     }
-    puts "flat: [llength $data_pins] of [llength $scan_flops] scan flip-flops take SE from scan_en through buffers only"
+    puts "flat: [llength $data_pins] of [llength $scan_flops] scan flip-flops take SE from scan_en through buffers only, at $enable_value"
     if {![llength $scan_flops] || [llength $unproven]} {
         puts "flat: [llength $unproven] scan flip-flops without that proof"
         foreach line [lrange $unproven 0 9] {
@@ -201,5 +204,7 @@ if {$mode eq "shift"} {
         }
         exit 1
     }
-    set_false_path -hold -from [all_registers] -to $data_pins
+    if {$mode eq "shift"} {
+        set_false_path -hold -from [all_registers] -to $data_pins
+    }
 }

@@ -124,13 +124,16 @@ if {$step eq "edit"} {
     # every pin and obstruction of their layout and differ only in the threshold implant, so no wire changes
     # and the new cells need no placement. On T21's routed top this took setup at SS from -47.4 to -27.0 ps
     # in one round of 860 cells, and the path left had no LVT cell (probe with sign-off's extraction). Clock
-    # tree cells stay as they are.
+    # tree cells stay as they are. The target leaves room for the partitions' views: flat over both levels,
+    # a path from u_link1's rxc_valid to bank 1's clock gate enables read 14 ps less than the top's sign-off
+    # (run S10), since each view keeps one clock arrival and one output slew for all of a pin's loads.
+    set swap_target [expr {[env_var_exists_and_non_empty ECO_SWAP_TARGET] ? $::env(ECO_SWAP_TARGET) : 25.0}]
     set setup_target [expr {[env_var_exists_and_non_empty ECO_SETUP_TARGET] ? $::env(ECO_SETUP_TARGET) : 5.0}]
     set swapped {}
     for {set round 1} {$round <= 4} {incr round} {
         set count 0
         set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-                       -slack_max $setup_target]
+                       -slack_max $swap_target]
         foreach path $paths {
             foreach point [get_property $path points] {
                 set inst [get_cells -quiet -of_objects [get_property $point pin]]
@@ -159,7 +162,7 @@ if {$step eq "edit"} {
                 incr count
             }
         }
-        utl::info FLW 966 "ECO: setup round $round, [llength $paths] endpoints under $setup_target ps, $count cells to SLVT."
+        utl::info FLW 966 "ECO: setup round $round, [llength $paths] endpoints under $swap_target ps, $count cells to SLVT."
         if {$count == 0} {
             break
         }
@@ -216,35 +219,39 @@ if {$step eq "edit"} {
 
     # HOLD ENDPOINTS
     # Every endpoint under the target, with its worst hold slack over both corners and its setup slack, all
-    # read before the first edit: an edited net loses its extraction in the timer. The paths are read out
-    # first, since a later query frees them. Slacks are in ps, the SDC's unit.
+    # read before the edits that follow: an edited net loses its extraction in the timer. The paths are read
+    # out first, since a later query frees them. Slacks are in ps, the SDC's unit.
     set hold_target [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET] ? $::env(ECO_HOLD_TARGET) : 8.0}]
     set setup_keep [expr {[env_var_exists_and_non_empty ECO_SETUP_KEEP] ? $::env(ECO_SETUP_KEEP) : 30.0}]
-    set found {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                      -slack_max $hold_target] {
-        lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-    }
-    set endpoints {}
-    set left_alone 0
-    foreach entry $found {
-        lassign $entry name hold
-        set pin [get_pins -quiet $name]
-        if {$pin eq "" || [dict exists $endpoints $name]} {
-            continue
+    proc hold_endpoints {hold_target} {
+        set found {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                          -slack_max $hold_target] {
+            lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
         }
-        # PHY port nets are left alone (flow/sandpoint/clock_post.tcl, where they are dont_touch), and so is
-        # the clock tree.
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq "" || [string match {[rt]x_data*} [get_full_name $net]]
-            || [[sta::sta_to_db_net $net] isDoNotTouch]
-            || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-            incr left_alone
-            continue
+        set endpoints {}
+        set left_alone 0
+        foreach entry $found {
+            lassign $entry name hold
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || [dict exists $endpoints $name]} {
+                continue
+            }
+            # PHY port nets are left alone (flow/sandpoint/clock_post.tcl, where they are dont_touch), and so
+            # is the clock tree.
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || [string match {[rt]x_data*} [get_full_name $net]]
+                || [[sta::sta_to_db_net $net] isDoNotTouch]
+                || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+                incr left_alone
+                continue
+            }
+            dict set endpoints $name [list $hold [get_property $pin slack_max]]
         }
-        dict set endpoints $name [list $hold [get_property $pin slack_max]]
+        utl::info FLW 954 "ECO: [dict size $endpoints] endpoints under $hold_target ps of hold slack, $left_alone more on PHY port or clock nets left alone."
+        return $endpoints
     }
-    utl::info FLW 954 "ECO: [dict size $endpoints] endpoints under $hold_target ps of hold slack, $left_alone more on PHY port or clock nets left alone."
+    set endpoints [hold_endpoints $hold_target]
 
     # SLEW
     # Each net whose routed wire comes near the slew limit gets a buffer halfway between its driver and the
@@ -305,50 +312,54 @@ if {$step eq "edit"} {
     global_route -start_incremental
     set prefix [expr {[env_var_exists_and_non_empty ECO_PREFIX] ? $::env(ECO_PREFIX) : "eco_hold"}]
     set new_cells {}
-    set mended 0
-    set short 0
-    foreach name [dict keys $endpoints] {
-        lassign [dict get $endpoints $name] hold setup
-        set need [expr {$hold_target - $hold}]
-        set room [expr {$setup - $setup_keep}]
-        set pin [get_pins $name]
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        set count 0
-        while {$need > 0 && $count < 6} {
-            set cell [lindex $delay_cells end]
-            foreach candidate $delay_cells {
-                if {[dict get $early $candidate] >= $need} {
-                    set cell $candidate
+    proc insert_delay_cells {endpoints} {
+        global delay_cells early late hold_target setup_keep prefix new_cells dbu
+        set mended 0
+        set short 0
+        foreach name [dict keys $endpoints] {
+            lassign [dict get $endpoints $name] hold setup
+            set need [expr {$hold_target - $hold}]
+            set room [expr {$setup - $setup_keep}]
+            set pin [get_pins $name]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            set count 0
+            while {$need > 0 && $count < 6} {
+                set cell [lindex $delay_cells end]
+                foreach candidate $delay_cells {
+                    if {[dict get $early $candidate] >= $need} {
+                        set cell $candidate
+                        break
+                    }
+                }
+                if {$room - [dict get $late $cell] < 0} {
                     break
                 }
+                incr count
+                set index [expr {[llength $new_cells] + 1}]
+                insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+                    -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+                set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+                lappend new_cells [sta::sta_to_db_inst $buffer]
+                set early_delay [cell_delay [get_full_name $buffer] min]
+                set late_delay [cell_delay [get_full_name $buffer] max]
+                dict set early $cell $early_delay
+                dict set late $cell $late_delay
+                set need [expr {$need - $early_delay}]
+                set room [expr {$room - $late_delay}]
             }
-            if {$room - [dict get $late $cell] < 0} {
-                break
+            if {$need > 0} {
+                incr short
+            } else {
+                incr mended
             }
-            incr count
-            set index [expr {[llength $new_cells] + 1}]
-            insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
-                -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
-            set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-            lappend new_cells [sta::sta_to_db_inst $buffer]
-            set early_delay [cell_delay [get_full_name $buffer] min]
-            set late_delay [cell_delay [get_full_name $buffer] max]
-            dict set early $cell $early_delay
-            dict set late $cell $late_delay
-            set need [expr {$need - $early_delay}]
-            set room [expr {$room - $late_delay}]
         }
-        if {$need > 0} {
-            incr short
-        } else {
-            incr mended
+        utl::info FLW 955 "ECO: [llength $new_cells] cells so far, $mended endpoints covered, $short short of the target."
+        foreach cell $delay_cells {
+            utl::info FLW 956 [format "ECO: %s last read %.1f ps fast, %.1f ps slow." $cell [dict get $early $cell] [dict get $late $cell]]
         }
     }
-    utl::info FLW 955 "ECO: [llength $new_cells] delay cells, $mended endpoints covered, $short short of the target."
-    foreach cell $delay_cells {
-        utl::info FLW 956 [format "ECO: %s last read %.1f ps fast, %.1f ps slow." $cell [dict get $early $cell] [dict get $late $cell]]
-    }
+    insert_delay_cells $endpoints
 
     # Slew buffers, on the nets found above
     set slew_buffers 0
@@ -378,8 +389,21 @@ if {$step eq "edit"} {
         set count [llength $loads]
         set location [list [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}] \
                            [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]]
+
+        # The buffer is sized by the input capacitance that it takes over. A BUFx4 on 70 loads of about
+        # 65 fF came out at 352 ps at SS (run S10).
+        set load_cap 0.0
+        foreach load $loads {
+            set load_cap [expr {$load_cap + [get_property [$load liberty_port] capacitance]}]
+        }
+        set cell BUFx4_ASAP7_75t_L
+        if {$load_cap > 40.0} {
+            set cell BUFx12f_ASAP7_75t_L
+        } elseif {$load_cap > 20.0} {
+            set cell BUFx8_ASAP7_75t_L
+        }
         incr slew_buffers
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location $location \
+        insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
             -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
         set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
         lappend new_cells [sta::sta_to_db_inst $buffer]
@@ -415,6 +439,13 @@ if {$step eq "edit"} {
         utl::info FLW 973 [format "ECO: %s, %d clock pins, worst %.1f ps." $name $count \
             [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]]
     }
+
+    # HOLD AGAIN
+    # The edits above shorten some nets and delay some clocks, and either can take another path under the
+    # target. On T22 a delay cell at one scan input took a 26 um wire off a register's output and the
+    # register's other path lost 22 ps of hold at FF (run S10). Each edited net has lost its extraction
+    # and is timed with its pins' load alone, which errs towards hold.
+    insert_delay_cells [hold_endpoints $hold_target]
 
     # PLACEMENT
     # Every old cell is locked, so that only the new ones move, and placed again afterwards.
