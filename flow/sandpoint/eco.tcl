@@ -223,16 +223,39 @@ if {$step eq "edit"} {
     # out first, since a later query frees them. Slacks are in ps, the SDC's unit.
     set hold_target [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET] ? $::env(ECO_HOLD_TARGET) : 8.0}]
     set setup_keep [expr {[env_var_exists_and_non_empty ECO_SETUP_KEEP] ? $::env(ECO_SETUP_KEEP) : 30.0}]
-    proc hold_endpoints {hold_target} {
+    proc hold_endpoints {hold_target {wide_target 0} {rerouted {}} {handled {}}} {
         set found {}
         foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                          -slack_max $hold_target] {
-            lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+                          -slack_max [expr {max($hold_target, $wide_target)}]] {
+            set name [get_full_name [get_property $path endpoint]]
+            set hold [get_property $path slack]
+            set target $hold_target
+            if {$hold >= $hold_target} {
+                if {[dict exists $handled $name]} {
+                    continue
+                }
+                set through 0
+                foreach point [get_property $path points] {
+                    if {[catch {get_nets -quiet -of_objects [get_property $point pin]} net] || $net eq ""} {
+                        continue
+                    }
+                    set db_net [sta::sta_to_db_net $net]
+                    if {$db_net ne "NULL" && [dict exists $rerouted [$db_net getName]]} {
+                        set through 1
+                        break
+                    }
+                }
+                if {!$through} {
+                    continue
+                }
+                set target $wide_target
+            }
+            lappend found [list $name $hold $target]
         }
         set endpoints {}
         set left_alone 0
         foreach entry $found {
-            lassign $entry name hold
+            lassign $entry name hold target
             set pin [get_pins -quiet $name]
             if {$pin eq "" || [dict exists $endpoints $name]} {
                 continue
@@ -246,9 +269,9 @@ if {$step eq "edit"} {
                 incr left_alone
                 continue
             }
-            dict set endpoints $name [list $hold [get_property $pin slack_max]]
+            dict set endpoints $name [list [expr {$target - $hold}] [get_property $pin slack_max]]
         }
-        utl::info FLW 954 "ECO: [dict size $endpoints] endpoints under $hold_target ps of hold slack, $left_alone more on PHY port or clock nets left alone."
+        utl::info FLW 954 "ECO: [dict size $endpoints] endpoints under their hold target, $left_alone more on PHY port or clock nets left alone."
         return $endpoints
     }
     set endpoints [hold_endpoints $hold_target]
@@ -308,17 +331,20 @@ if {$step eq "edit"} {
     # INSERTION
     # The smallest cell that covers what is left, else the largest, one after another at the pin itself (an
     # SRAM's origin lies far from its pins), as long as the endpoint keeps its setup margin.
+    set nets_before {}
+    foreach net [$block getNets] {
+        dict set nets_before [$net getName] 1
+    }
     remove_fillers
     global_route -start_incremental
     set prefix [expr {[env_var_exists_and_non_empty ECO_PREFIX] ? $::env(ECO_PREFIX) : "eco_hold"}]
     set new_cells {}
     proc insert_delay_cells {endpoints} {
-        global delay_cells early late hold_target setup_keep prefix new_cells dbu
+        global delay_cells early late setup_keep prefix new_cells dbu
         set mended 0
         set short 0
         foreach name [dict keys $endpoints] {
-            lassign [dict get $endpoints $name] hold setup
-            set need [expr {$hold_target - $hold}]
+            lassign [dict get $endpoints $name] need setup
             set room [expr {$setup - $setup_keep}]
             set pin [get_pins $name]
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -441,11 +467,24 @@ if {$step eq "edit"} {
     }
 
     # HOLD AGAIN
-    # The edits above shorten some nets and delay some clocks, and either can take another path under the
-    # target. On T22 a delay cell at one scan input took a 26 um wire off a register's output and the
-    # register's other path lost 22 ps of hold at FF (run S10). Each edited net has lost its extraction
-    # and is timed with its pins' load alone, which errs towards hold.
-    insert_delay_cells [hold_endpoints $hold_target]
+    # The edits above delay some clocks and give some nets new loads, and either can take another path under
+    # the target. Each net that the edits touched is laid anew by the router, which can make it lighter than
+    # the extraction that the timer still reads for it: on T22 a register's output net came out at 9.3 fF
+    # against 16.0 fF once a delay cell took one of its loads, and the register's other path lost 23 ps of
+    # hold at FF (runs S10 and E18). Paths through such a net therefore get a wider target here, unless their
+    # endpoint was given delay cells above.
+    set wide_target [expr {[env_var_exists_and_non_empty ECO_REROUTED_HOLD_TARGET] ? $::env(ECO_REROUTED_HOLD_TARGET) : 30.0}]
+    set rerouted {}
+    foreach inst $new_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [dict exists $nets_before [$net getName]]} {
+                dict set rerouted [$net getName] 1
+            }
+        }
+    }
+    utl::info FLW 975 "ECO: [dict size $rerouted] nets of the design touched, hold target $wide_target ps through them."
+    insert_delay_cells [hold_endpoints $hold_target $wide_target $rerouted $endpoints]
 
     # PLACEMENT
     # Every old cell is locked, so that only the new ones move, and placed again afterwards.
