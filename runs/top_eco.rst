@@ -457,3 +457,89 @@ Two later additions, a buffer on an input port's own wire when its loads lie far
 every 70 um on a longer wire (61e5995), were run through the edit step only (E17e, E17f: 85 and 97 buffers,
 placement legal) and then in S10's ECO, where they made the scan input path to
 ``u_inflight.g_slot[1].word_q[95]/SI`` 79 ps worse (runs/make_signoff.rst, S10). They are taken out in 12741ca.
+
+Run E18: the scan inputs' bound, the slew buffer's size and a second hold search
+-------------------------------------------------------------------------------
+
+Sign-off of S10's top after its ECO left three classes (runs/make_signoff.rst, S10), each with one cause:
+
+- Setup at SS failed only on the two scan input paths, against the bound of 850 ps from ``scan_in``. The
+  input delay was counted from the mean register arrival (657 ps at SS), so the bound left about 190 ps for
+  the wire from the south-edge pins to chain heads up to 150 um away::
+
+      0.6569 v input external delay
+      0.9821 v u_inflight.g_slot[1].word_q[95]$_DFF_P_/SI (SDFHx1_ASAP7_75t_SL)
+     -0.1487   slack (VIOLATED)
+
+  scan_in carries no data while ``scan_en`` is 0. Commit 3c30af3 counts it from ``core_clk``'s port, as the
+  resets are, drops its hold check against the functional clocks (``make flat-timing`` now proves that every
+  SE reads 0 in func), and has the flow hold every data port to the tester's early edge once the tree is
+  built, as the partition's flow already did. Timed again on S10's database with sign-off's SS extraction,
+  the same path reads +684.8 ps and the worst func setup +1.7 ps.
+- All 26 slew pins at SS sat on one net, the output of an ECO slew buffer (BUFx4) that had taken all 70 loads
+  of its net, about 65 fF. The buffer is now sized by the input capacitance that it takes over (BUFx8 above
+  20 fF, BUFx12f above 40 fF).
+- The three hold misses at FF (``u_bank3.arrival_word[8]`` to ``u_bank3.g_entry[0..2].word[8]``) had 10.6 ps
+  of slack before the ECO. A delay cell on another load of the launching register's output net had the net
+  routed again, and it came out at 9.3 fF against 16.0 fF, 23 ps faster. The edit step now searches for hold
+  endpoints again after all its edits.
+
+Flat over both levels, the func setup at SS also read -12.5 ps from ``u_link1``'s ``rxc_valid`` to bank 1's
+clock gate enables, where the top's sign-off, on the partition's view, read positive slack. The ECO's SLVT swap
+now takes every path under 25 ps, not 5 ps.
+
+E18 ran the edit step of commit 3c30af3 on T22 with sign-off's extraction of T22 given, then routed it, at 4
+threads. Its own lines::
+
+    [INFO FLW-0950] ECO before, slow: setup WNS -55.6 ps, TNS -1509.5 ps, hold WNS -31.4 ps, TNS -31.4 ps.
+    [INFO FLW-0950] ECO before, fast: setup WNS 87.3 ps, TNS 0.0 ps, hold WNS -17.7 ps, TNS -152.8 ps.
+    [INFO FLW-0966] ECO: setup round 1, 723 endpoints under 25.0 ps, 2546 cells to SLVT.
+    [INFO FLW-0954] ECO: 535 endpoints under 8.0 ps of hold slack, 0 more on PHY port or clock nets left alone.
+    [INFO FLW-0970] ECO: 67 nets over 288.0 ps of slew, 67 buffers.
+    [INFO FLW-0954] ECO: 144 endpoints under 8.0 ps of hold slack, 0 more on PHY port or clock nets left alone.
+    [INFO FLW-0958] ECO: wires of 1185 nets removed for routing.
+    [INFO FLW-0960] ECO: detailed routing took 8121 s.
+    [INFO FLW-0950] ECO after, slow: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 5.7 ps, TNS 0.0 ps.
+    [INFO FLW-0950] ECO after, fast: setup WNS 104.0 ps, TNS 0.0 ps, hold WNS -12.5 ps, TNS -36.6 ps.
+
+The before figures differ from S10's (hold -31.4 at SS) because the flow's mode now holds the ports in shift.
+Four swap rounds took 2,601 cells to SLVT; the worst setup of 0.0 ps is a lockup latch that borrows time. The
+second search found 144 endpoints but not bank 3's three, which came back at -12.5 ps: the timer estimates an
+edited net from its placement, which put the register's output net where its first wire had been. Routing
+stopped twice on the same scan enable pins without an access point as in S10's ECO
+(``u_config.flits_in[6]/SE``, ``u_bank3.arrival_word[123]/SE``); each restart cost about 40 minutes at 4
+threads.
+
+Sign-off then ran on E18's database and GDS from a scratch checkout of 3c30af3 whose build folder pointed at
+S10's levels and E18's result (``signoff run signoff/sandpoint.toml -j 8``, its own output folder), and the
+project's flat timing and clock report on its folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T22 after S10's ECO
+     - E18
+   * - setup func SS / TT / FF
+     - -148.7 ps (2 scan input paths) / met / met
+     - met at every corner
+   * - hold func SS / TT / FF
+     - -6.2 / met / -12.5 ps (3)
+     - met / met / -12.5 ps (the same 3)
+   * - hold shift SS / TT / FF
+     - -22.2 / -8.9 / -4.1 ps (``scan_in[4]``)
+     - met at every corner
+   * - slew at SS
+     - 26 pins, worst 351.7 ps
+     - none (``electrical`` failed only on its pending row, now removed)
+   * - flat func setup SS, hold FF
+     - -12.5 ps (``u_link1`` to bank 1's gate enables), -12.5 ps
+     - met (+23.3 ps after a borrowing latch), -12.5 ps (the same 3)
+   * - flat shift hold SS / FF
+     - -22.2 ps / met
+     - +22.2 / +7.2 ps
+
+Commit 39345c3 then gives the second search a target of 30 ps on paths through any net of the design that the
+edits touched, unless their endpoint already has delay cells. Its edit step alone on the same top (E18b) found
+427 such nets and 254 endpoints in the second search, 870 new cells and 1,303 nets to route again, and the
+output net of ``u_bank3.arrival_word[8]``'s inverter among the touched ones. It was not routed here.
