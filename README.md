@@ -21,35 +21,26 @@ send-side red, the merge orange.
 both levels is S9 (a clean checkout of commit b2266fb, runs/make_signoff.rst):
 
 - The partition (run L15) is signed off: `SIGNOFF PASS sandpoint_link: 28 passed`.
-- The top (run T21) ends `SIGNOFF FAIL sandpoint (not signed off): 26 passed; failed: gatesim, record; open: slack, clocks, electrical`. `gatesim` passed every test on both netlists, the restart case included, and
-  failed only on its pending row, which had nothing left under it and is now removed. `record` failed because
-  runs/signoff.csv still held T19's figures, and T21's differ (setup, cells, power, wire length).
+- The top (run T21) ends `SIGNOFF FAIL sandpoint (not signed off): 26 passed; failed: gatesim, record; open:
+  slack, clocks, electrical`. `gatesim` failed only on a pending row with nothing left under it (since
+  removed); `record` failed because runs/signoff.csv still held T19's figures.
 
-Make signoff S10 (a clean checkout of commit 8747303, moved to 61e5995 before its ECO, whose only change to
-the flow's inputs is the ECO script) is the first whole run with the ECO and with the rx clock muxes beside
-their partition pins. Its partition, L16, is signed off again (`SIGNOFF PASS sandpoint_link: 28 passed`,
-figures equal to L15's). Its top, T22, routed with 0 violations; the ECO's first call stopped on a script
-error (mended in 3a1230b) and was run again in the same build folder. On its own extraction the ECO took
-setup TNS at SS from -1.60 to -0.16 ns and left two endpoints, but made the worst, a scan input's path,
-worse (-55.6 to -134.9 ps) with a port buffer and repeaters that commit 12741ca takes out again; hold read
--16.2 ps at SS (1 endpoint) and -12.5 ps at FF. The top's sign-off of the ECO's result, still running when this
-was written, had read: setup at SS -148.7 ps on the two scan input paths alone (T21 -47.4 on 222), hold -6.2
-ps at SS on one scan input path and -12.5 ps at FF on 3 endpoints (TT met), 26 pins over the slew limit at SS
-(worst 351.7 ps, none at TT and FF), and every clocks item met: port skew and clock-pin slew are closed and
-their pending row is removed. Coverage, power, IR, routing, LVS, equivalence, gatesim, DRC, mutants, RTL,
-levels and goals also passed; the planted fault, the record and the project's layout reports had not
-finished when this was written, so S10 gives no verdict for the top. Scan shift through every chain passed at both levels on S10's netlists. Sign-off of T22 before the ECO, run from a scratch checkout on
-S10's folders, read setup at SS -60.2 ps (170 endpoints, the worst a scan input's path), hold -5.8 / -1.9 /
--8.1 ps at SS / TT / FF (42 endpoints at FF), and no PHY input miss: the misplaced rx mux of T21 is gone.
-The figures in the table below are still S9's.
+Make signoff S10 (commit 8747303, moved to 61e5995 and 3a1230b for its ECO) signed off its partition again
+(L16, figures equal to L15's) and routed its top (T22) with 0 violations, but was not finished in one session,
+so it gave no verdict for the top. Sign-off of T22 after its ECO read setup at SS -148.7 ps on two scan input
+paths alone, hold -6.2 ps at SS and -12.5 ps at FF (3 endpoints), shift hold -22.2 ps at `scan_in[4]`, and 26
+pins over the slew limit, with every clocks item met (port skew and clock-pin slew closed).
 
-Since S9's commit: `make signoff` runs the ECO and signs off its result (2f5118c), the rx clock muxes are
-placed beside their partitions' pins (51b2310), the flat timing script takes sign-off's port reference
-(runs/flat_reference.rst), the checks after the top's flow run side by side (8747303), and the ECO also swaps
-LVT cells to SLVT on failing setup paths, buffers nets near the slew limit and long wires, and puts a buffer
-beside slow register clock pins (68cf45d to 3a1230b). On T21 (run E17c, runs/top_eco.rst) sign-off of the
-ECO's result read setup at SS -24.5 ps on one endpoint (T21 -47.4 on 222), 2 pins over the slew limit (25),
-and the clock-pin slew item met (111.4 ps on 20 pins).
+Each of those misses has its cause mended in commits 3c30af3 and 39345c3 (runs/top_eco.rst, E18): the scan
+inputs' bound in func is counted from `core_clk`'s port, the flow's mode holds the ports to the tester's edge
+in shift, and the ECO swaps paths under 25 ps to SLVT, sizes its slew buffers by their load and searches for
+hold again after its edits. Run E18, 3c30af3's ECO on T22, was signed off from a scratch checkout on S10's
+folders: every setup and shift item met at SS, TT and FF, no slew pin, flat setup and shift met, and one miss
+left, func hold at FF -12.5 ps on three registers of bank 3, which 39345c3 aims at (checked in the edit step
+only). Make signoff S11 (a clean clone of f74cbbb, moved to 3c30af3 during the top's placement and to
+39345c3 before its ECO) was still running when this was written; its figures are in runs/make_signoff.rst.
+
+The figures in the table below are still S9's, with E18's beside them where it changed them.
 
 doc/release.rst says what a release 1.0 would contain and what stands between it and this run.
 
@@ -84,12 +75,12 @@ the SRAMs' typical-only timing views and are estimates (sign-off notes it on eac
 | partition hold, SS / TT / FF | met | func +26.3 / +14.6 / +7.2 ps, shift +19.7 / +11.2 / +3.3 ps, with the 50 ps hold budget on the core-side outputs | L15 (equal to L14) |
 | top global route | no overflow | 0 overflow, 891 mm; setup -31.4 ps and hold -47.8 ps (against a 10 ps margin, at `u_link0/rx_data[59]`) left on estimates | T21 flow log |
 | top routed | DRC and LVS clean | 775.7 mm of wire, 665,613 vias, 0 router violations; DRC, LVS, routing and grid pass | T21 |
-| top setup, SS / TT / FF | met | -47.4 / +99.9 / +161.9 ps (func; 222 endpoints miss at SS, -2.09 ns); T20 -162.5 / +46.8 / +160.8 | T21 |
-| top hold, SS / TT / FF | met | func -14.5 / -0.8 / -26.1 ps (119 PHY inputs of `u_link0` at SS; 21 endpoints at FF, -0.13 ns), shift +6.4 / +2.3 / -11.3, output hold met; T20 func +3.2 / -26.0 / -44.4 | T21 |
-| flat timing, func and shift | as the views' | func setup -53.9 ps SS (a chain hand-off between partitions, then -47.4 as sign-off), hold -60.0 ps SS inside `u_link0` (the rx_clk0 mux) and -26.1 ps FF; shift hold +6.4 ps SS and -11.3 ps FF, equal to sign-off | `scripts/flat_timing.tcl` at 51b2310 on S9's folders |
+| top setup, SS / TT / FF | met | -47.4 / +99.9 / +161.9 ps (func; 222 endpoints miss at SS, -2.09 ns); E18: met at every corner in func and shift | T21; E18 (ECO of 3c30af3 on S10's T22, scratch sign-off) |
+| top hold, SS / TT / FF | met | func -14.5 / -0.8 / -26.1 ps (119 PHY inputs of `u_link0` at SS; 21 endpoints at FF, -0.13 ns), shift +6.4 / +2.3 / -11.3, output hold met; E18: func met / met / -12.5 ps (3 endpoints of bank 3), shift met at every corner | T21; E18 |
+| flat timing, func and shift | as the views' | func setup -53.9 ps SS (a chain hand-off between partitions, then -47.4 as sign-off), hold -60.0 ps SS inside `u_link0` (the rx_clk0 mux) and -26.1 ps FF; shift hold +6.4 ps SS and -11.3 ps FF, equal to sign-off. E18: func setup met at SS (a lockup latch borrows to 0.0 ps, then +23.3), hold +5.7 ps SS and -12.5 ps FF (bank 3, as sign-off); shift hold +22.2 / +7.2 ps | `scripts/flat_timing.tcl` at 51b2310 on S9's folders; at 3c30af3 on E18's |
 | clock insertion and skew, flat, SS / FF | core and tx within 600 ps of the top pin, skew 100; rx within 350 of the partition pin, skew 80 | core_clk 461.6 to 751.3 ps, skew 227.4 (FF 275.3 to 476.0, 165.3); tx_clk 270.7 to 397.1, skew 84.7 (FF 72.2), met; rx_clk 179.8 to 253.8 from the partition pin, skew 18.0 (FF 21.3), met | `scripts/clock_report.tcl` at 51b2310 on S9's folders |
-| clock-pin slew at TT | 60 ps | 111.4 ps on 20 of 9,668 top clock pins (T20: 131.7 ps on 34); partition 23.6 ps | T21, L15 |
-| port skew (fabric port registers) | sign-off's bound, 47.1 ps | 57.1 ps at SS on 78 of 263 (T20: 109.3 on 11) | T21 |
+| clock-pin slew at TT | 60 ps | 111.4 ps on 20 of 9,668 top clock pins (T20: 131.7 ps on 34); partition 23.6 ps; met on T22 after S10's ECO | T21, L15; S10 |
+| port skew (fabric port registers) | sign-off's bound, 47.1 ps | 57.1 ps at SS on 78 of 263 (T20: 109.3 on 11); met on T22 after S10's ECO | T21; S10 |
 | Gray buses, routed | 850 ps per bit, 150 ps spread | all 16 pass: worst bit 221.8 ps, spread 25.4 ps (SS); 115.3 and 8.5 ps (FF) | `scripts/gray_report.tcl` at 51b2310 on S9's folders, runs/gray_buses.rst |
 | static IR drop | 0.5% partition, 2.5% top | partition 0.107%; top at three bump phases, VDD / VSS: feed points as modelled 1.67 / 1.68%, rails swapped 1.64 / 1.69%, rows shifted half a pitch 1.66 / 1.44% | L15, T21 and `make ir-phases` in S9 |
 | power (workload) | for the record | partition 6.92 mW; top 112.8 mW with each partition at its run's 6.92 mW (estimate) | L15, T21 |
@@ -153,39 +144,41 @@ Open items
 
 Each of these is open. None has been hidden by a waiver.
 
-- **Top setup at SS.** T21: -47.4 ps on 222 endpoints (-2.09 ns), TT and FF met; T20 -162.5 ps on 1,117. The
-  per-bank read address register (commit 60e0329, runs/top_setup.rst) took the merged register's 682
-  endpoints away; the worst paths now start at the banks' arrival registers, whose clock comes late, and end
-  in the merge (`u_bank0.arrival_word[138]` to `u_merge.masked[13]`).
-- **Top hold.** T21: func -14.5 ps at SS on 119 PHY inputs of `u_link0`, -0.8 ps at TT (1 endpoint), -26.1 ps
-  at FF (21 endpoints, -0.13 ns, bank 3's side-word registers); shift -11.3 ps at FF (54 fabric input
-  registers); output hold met (T20: func +3.2 / -26.0 / -44.4 ps). The SS miss has one cause: the rx_clk0 mux
-  sat 37 um from its partition pin and the pin's clock came 57 ps late. Commit 51b2310 places each rx mux
-  beside its pin (checked at placement only). The global-route repair left -47.8 ps at that pin against its
-  10 ps margin, since the PHY port nets are kept from the repairs.
+- **Top setup at SS.** T21: -47.4 ps on 222 endpoints (-2.09 ns); T22 after S10's ECO: -148.7 ps on two scan
+  input paths alone, against a bound counted from the mean register arrival, which commit 3c30af3 counts from
+  `core_clk`'s port instead (doc/constraints.rst). Met at every corner and mode on E18.
+- **Top hold.** E18: func -12.5 ps at FF on three registers of bank 3 (`u_bank3.g_entry[0..2].word[8]`), whose
+  launching net the ECO routed again lighter than its first wire; everything else met in both modes at SS, TT
+  and FF (T22 after S10's ECO: func -6.2 / met / -12.5 ps, shift -22.2 / -8.9 / -4.1 ps at `scan_in[4]`; T21
+  func -14.5 / -0.8 / -26.1 ps). Commit 39345c3 gives paths through the nets that the ECO touches a 30 ps
+  target; it was checked in the edit step only (E18b).
 - **Top clock tree.** T21 (clock gate copies and SRAM taps): flat core_clk 461.6 to 751.3 ps at SS with 227.4
-  ps of skew (T20 419.3 to 767.7, 291.0), clock-pin slew 111.4 ps at TT on 20 pins, port skew 57.1 ps against
-  sign-off's 47.1 ps bound (T20 109.3). Insertion is over 600 ps because the tree builder delays every top
+  ps of skew (T20 419.3 to 767.7, 291.0). Insertion is over 600 ps because the tree builder delays every top
   register by about 200 ps to meet the partitions, which sit on its macro tree about 350 ps after the clock
-  mux (187 delay buffers); trial C5 took the partitions off that tree and every register came 125 ps earlier
-  at the tree stage, but its trunk detoured under the partitions at global route (runs/partition_clock.rst).
-  Not yet in the flow. tx_clk and the rx clocks meet their targets. In S10's top after the ECO, sign-off's
-  port skew and clock-pin slew items are met (the ECO's buffers beside slow clock pins); the flat insertion and
-  skew of the clock report were not yet read there.
-- **Slew.** T21: 25 pins over 320 ps at SS (worst `_57681_/A2`, 487.9 ps), 12 at TT and FF (T20: 24 pins,
-  worst 408.8 ps). S10's top after the ECO: 26 pins at SS (worst 351.7 ps), none at TT and FF; on T21 the same
-  stage had left 2 (E17c), so part of S10's may come from the ECO's own buffers, which has not been read yet.
+  mux (187 delay buffers). Three different attempts have missed the target, each at the tree stage: a
+  scripted trunk with local trees (T16, runs/top_tree.rst: gated registers came later than the free ones,
+  and setup fell to -197 ps before repair), the partitions taken off the macro tree onto a trunk of their own
+  (C5 and C6, runs/partition_clock.rst: every register 125 ps earlier, but the trunk detoured under the
+  partitions and global routing ended congested), and a tree without insertion delay fed by that trunk (C7:
+  the estimator stops on `EST-0104`). The target therefore stays open with T21's figures. tx_clk and the rx
+  clocks meet theirs. Sign-off's own clock items (port skew, clock-pin slew) are met on T22 after S10's ECO.
+- **Slew.** Closed on E18 (no pin over the limit at any corner). S10's 26 pins at SS all hung on one ECO
+  buffer, a BUFx4 that had taken 70 loads; the ECO now sizes its buffers by the load they take.
 - **Sign-off record.** runs/signoff.csv holds T19's figures, so T21's `record` check failed on seven of them
-  (setup, cells, power, wire length among them).
-- **ECO stage.** `flow/sandpoint/eco.tcl` extracts in a session of its own, swaps LVT cells to SLVT on the
-  paths under 5 ps of setup (same layout, no new wires), inserts delay cells at the hold endpoints that have
-  setup room, buffers nets near the slew limit and long wires on the paths still failing, puts a buffer beside
-  register clock pins over 52 ps at SS, and routes only the changed nets with every clock wire kept. On T21
-  (run E17c, runs/top_eco.rst) it reached GDS with 0 clock nets changed; its own extraction read setup at SS
-  -29.4 ps on one endpoint (T21 -47.4 on 222), hold at FF -26.0 ps on four of bank 3's side-word registers,
-  whose D pins end setup-critical paths, and the PHY inputs of `u_link0` at SS (-15.4 ps), which it leaves
-  alone. Detailed routing took 72 minutes, with two restarts on pins without an access point. Sign-off of that
-  result has not been read here; on T20 (run E16) sign-off read what the stage read.
+  (setup, cells, power, wire length among them). It has to be renewed from a run whose figures the next whole
+  run repeats (`signoff run --record`), so a clean `make signoff` can pass `record` only after a run of the
+  same flow inputs has been recorded.
+- **ECO stage.** `flow/sandpoint/eco.tcl` extracts in a session of its own, swaps LVT cells to SLVT on every
+  path under 25 ps of setup (same layout, no new wires), inserts delay cells at the hold endpoints that have
+  setup room, buffers nets near the slew limit (sized by their load) and long wires on paths still failing,
+  puts a buffer beside register clock pins over 52 ps at SS, searches for hold again after these edits, and
+  routes only the changed nets with every clock wire kept. On E18 it routed 1,185 nets in 8,121 s at 4
+  threads; detailed routing stopped twice on the same two scan enable pins without an access point as in S10
+  (about 40 minutes lost each time), which the stage mends by routing those nets again. The stage runs one
+  round; a second round after its own extraction is not scripted.
+- **Run time.** A whole `make signoff` takes about 7.5 hours (S9), close to what a session holds: the top's
+  global route with its repair (1 h 35 min, most of it the hold repair) and the ECO's detailed routing are the
+  longest steps.
 - **Hand-off views.** `make handoff` on S7 wrote every view of both levels (GDS, LEF, Liberty at slow, typical
   and fast, netlist, SPEF at SS and FF, SDC of both modes) and compared each of the top's Liberty views with the
   routed top's port timing: inputs agree, but at the outputs the views are optimistic by more than the 10 ps
@@ -199,8 +192,11 @@ Each of these is open. None has been hidden by a waiver.
 - **Fitted parasitics.** Per-layer R and C fitted to T14's extraction (runs/rc_fit.rst) are in
   `flow/common/layer_rc.tcl` but not read by the flow: the fit predates the move of the upper clock nets to
   M5 to M7, and its layer values make the global-route estimate more optimistic than the extraction.
-- **Flat timing in shift mode.** The hold check from registers to scan flip-flops' D pins is dropped in shift
-  at both levels, where a netlist check proves every SE held at 1 (commit a88efc3 for the flat script, dd30695 for the SDCs).
+- **Scan enable proofs.** The hold check from registers to scan flip-flops' D pins is dropped in shift at both
+  levels, where a netlist check in `make flat-timing` proves every SE held at 1 (commit a88efc3 for the flat
+  script, dd30695 for the SDCs). The top's func constraints drop the hold check from `scan_in` to the
+  functional clocks, and the same check proves every SE held at 0 in func (3c30af3; seen to fail on S10's
+  netlists with `scan_en` cased to 1 in a scratch copy of the constraints).
 - **Far die model.** The bench's far die still sends data on a link once it is synchronized, without waiting
   for its answer to our RESTART, so our side's drop of DATA on a link that is not yet synchronized stays
   exercised; it differs from the interface there alone.
