@@ -26,14 +26,13 @@ The candidate run
 
 Make signoff S9 (a clean checkout of commit b2266fb, runs/make_signoff.rst) is the latest whole run with a
 verdict at both levels, and ran without interruption. Its figures are those of the README's table. Make
-signoff S10 (a clean checkout of commit 8747303, moved to 61e5995 before its ECO) signed the partition off
-again (L16, figures equal to L15's) and routed the top (T22) with 0 violations. Its ECO stopped on a script
-error, was mended (3a1230b) and run again in the same build folder, and the sign-off of its result was not
-finished when this page was written, so S10 is not yet the candidate. Commits after b2266fb change four things
-that S10 is the first to build: the ECO on the routed top is part of ``make signoff`` and its result is what
-is signed off (2f5118c), the rx clock muxes are placed beside their partitions' pins (51b2310), the ECO also
-swaps LVT to SLVT on failing setup paths and buffers slew, long-wire and clock-pin nets (68cf45d to
-3a1230b), and the checks after the top's flow run side by side (8747303).
+signoff S10 (a clean checkout of commit 8747303, moved to 61e5995 and 3a1230b for its ECO) signed the
+partition off again (L16, figures equal to L15's) and routed the top (T22) with 0 violations, but its top's
+sign-off was not finished in the session, so S10 has no verdict for the top. Run E18 signed off the ECO of
+commit 3c30af3 on T22 from a scratch checkout (runs/top_eco.rst): every setup and shift hold item and every
+slew item met, with func hold at FF left at -12.5 ps on three registers of bank 3. Make signoff S11 (a clean
+clone of f74cbbb, moved to 3c30af3 during the top's placement and to 39345c3 before its ECO) is the first to
+build the top with those changes; it is not a clean run of one commit, so it cannot be the candidate either.
 
 .. list-table::
    :header-rows: 1
@@ -65,21 +64,21 @@ Each is a row of signoff/pending or a project check, with its figure from run S9
    * - ``slack``
      - setup -47.4 ps at SS (222 endpoints); hold -14.5 ps at SS (119 PHY inputs of ``u_link0``), -26.1 ps at
        FF (21 endpoints), shift -11.3 ps at FF
-     - bank arrival registers clocked late into the merge; the rx_clk0 mux placed 37 um from its partition
-       pin (placed beside it since 51b2310); the hold ECO, in ``make signoff`` since 2f5118c, took FF hold
-       from -44.4 to -37.5 ps on T20 (run E16)
+     - on E18 only func hold at FF is left, -12.5 ps on three registers of bank 3 whose launching net the ECO
+       routed again lighter than its first wire; the ECO's second hold search gives such paths a 30 ps target
+       since 39345c3 (edit step only)
    * - ``clocks``, ``clock-report``
      - core_clk 461.6 to 751.3 ps, skew 227.4 (limits 600, 100); clock-pin slew 111.4 ps at TT (60); port
        skew 57.1 ps (47.1)
-     - the tree builder delays every register about 200 ps to meet the partitions on its macro tree; taking
-       them off it gained 125 ps at the tree stage in trial C5, whose trunk then detoured at global route
-       (runs/partition_clock.rst)
+     - sign-off's clock items are met on T22 after S10's ECO. The flat core_clk insertion and skew are not:
+       the tree builder delays every register about 200 ps to meet the partitions on its macro tree, and
+       three attempts at another structure (T16, C5 and C6, C7) missed at the tree stage
    * - ``electrical``
      - 25 pins over 320 ps at SS, worst 487.9 ps
-     - repair after routing does not run, and the ECO mends hold only
+     - met on E18; the ECO buffers nets near the limit and sizes each buffer by its load
    * - ``flat-timing``
      - func setup -53.9 ps SS, hold -60.0 ps SS inside ``u_link0``, -26.1 ps FF; shift hold -11.3 ps FF
-     - as ``slack``; shift agrees with sign-off since runs/flat_reference.rst
+     - on E18 only the func hold at FF of ``slack`` is left
    * - ``record``
      - seven figures differ from runs/signoff.csv (T19's)
      - the record was not renewed from T21
