@@ -806,3 +806,25 @@ By 08:33 DRC, mutants, RTL, levels and goals had passed as well; the planted fau
 ``record`` were still running. Apart from those two, the top's open items are ``slack`` (the two scan input
 paths and three FF hold endpoints above), ``electrical`` (26 slew pins at SS), and ``clocks`` failing only on
 its emptied pending row.
+
+The top's sign-off of T22 after the ECO had not finished when the session ended: the planted fault, the
+record, the rails-shifted IR phase and the project's layout reports and hand-off views gave no result, so S10
+has no verdict for the top. T22's database then served run E18 (runs/top_eco.rst).
+
+Eleventh make signoff (run S11: partition L17, top T23)
+=======================================================
+
+Run S11 (``make signoff NUM_CORES=8 SIGNOFF_CORES=12``) started at 10:04 from a fresh clone of commit f74cbbb
+into an empty build folder. During the top's global placement (10:50) the checkout was moved to commit 3c30af3,
+whose flow inputs differ only in the top's constraints and the ECO script, and before the ECO to 39345c3, which
+changes the ECO script alone. ``constraints/sandpoint.sdc`` was dated back to its clone time, so that the flow
+did not run synthesis again for a file whose change does not reach it: before the tree the new constraints
+read the same for placement (both count ``scan_in`` from the ``core_clk`` port), and from the tree on the flow
+reads the file itself (``flow/common/post_cts.tcl``). S11 is therefore no clean run of one commit; its stages
+after placement are those of 3c30af3, and its ECO that of 39345c3.
+
+- The partition was routed and its views written by 10:40 (L17).
+- The top, T23: placement as S10's (the same flow inputs), the tree by 11:56 (2,921 hold buffers in the repair
+  after it, S10 2,862), global routing and its repair by 13:45 (0 overflow, 882.0 mm; the repair ended with
+  setup met on the estimate, where S10's had left -141.0 ps on the scan input paths, and hold at -3.7 ps
+  against its 10 ps margin), detailed routing by 14:45 with 0 violations (768.8 mm, 659,359 vias).
