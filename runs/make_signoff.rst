@@ -828,3 +828,49 @@ after placement are those of 3c30af3, and its ECO that of 39345c3.
   after it, S10 2,862), global routing and its repair by 13:45 (0 overflow, 882.0 mm; the repair ended with
   setup met on the estimate, where S10's had left -141.0 ps on the scan input paths, and hold at -3.7 ps
   against its 10 ps margin), detailed routing by 14:45 with 0 violations (768.8 mm, 659,359 vias).
+- The ECO (39345c3) ran in 40 minutes, all of it in this session's order (extract 14:49, edit 14:55, route
+  done 15:22). Its own lines::
+
+      [INFO FLW-0950] ECO before, slow: setup WNS -45.6 ps, TNS -1805.9 ps, hold WNS 13.1 ps, TNS 0.0 ps.
+      [INFO FLW-0950] ECO before, fast: setup WNS 115.4 ps, TNS 0.0 ps, hold WNS -15.3 ps, TNS -575.6 ps.
+      [INFO FLW-0966] ECO: setup round 1, 546 endpoints under 25.0 ps, 1944 cells to SLVT.
+      [INFO FLW-0954] ECO: 708 endpoints under their hold target, 0 more on PHY port or clock nets left alone.
+      [INFO FLW-0970] ECO: 83 nets over 288.0 ps of slew, 83 buffers.
+      [INFO FLW-0975] ECO: 796 nets of the design touched, hold target 30.0 ps through them.
+      [INFO FLW-0954] ECO: 50 endpoints under their hold target, 0 more on PHY port or clock nets left alone.
+      [INFO FLW-0958] ECO: wires of 1662 nets removed for routing.
+      [INFO FLW-0960] ECO: detailed routing took 1514 s.
+      [INFO FLW-0950] ECO after, slow: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 21.7 ps, TNS 0.0 ps.
+      [INFO FLW-0950] ECO after, fast: setup WNS 135.3 ps, TNS 0.0 ps, hold WNS 0.6 ps, TNS 0.0 ps.
+
+  1,997 cells went to SLVT in four rounds, 857 delay, slew and clock pin buffers were placed, and detailed
+  routing needed no restart (E18's two pins without an access point belong to T22's layout). 40 untouched
+  nets changed shape, one a clock leaf (``clknet_1_0__leaf_u_bank3.arrival_clk_clone1``).
+- The top's sign-off started at 15:38 with the checkout at a24821c, whose signoff/pending no longer holds the
+  top's slack and electrical rows. Items read when this was written: ``slack`` 36 of 36 and ``electrical`` 13
+  of 13 passed, with lock, placement, size, design, structure, grid, crossings, equivalence, parasitics and
+  corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T23 after the ECO (sign-off)
+     - SS
+     - TT
+     - FF
+   * - setup func
+     - +15.4 ps (a lockup latch borrows to 0.0)
+     - +81.7 ps
+     - +135.3 ps
+   * - hold func
+     - +21.7 ps
+     - +12.7 ps
+     - +3.8 ps
+   * - setup shift
+     - +1,361.7 ps
+     - +1,528.6 ps
+     - +1,619.0 ps
+   * - hold shift
+     - +21.7 ps
+     - +12.7 ps
+     - +6.9 ps
