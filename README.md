@@ -37,10 +37,14 @@ in shift, and the ECO swaps paths under 25 ps to SLVT, sizes its slew buffers by
 hold again after its edits. Run E18, 3c30af3's ECO on T22, was signed off from a scratch checkout on S10's
 folders: every setup and shift item met at SS, TT and FF, no slew pin, flat setup and shift met, and one miss
 left, func hold at FF -12.5 ps on three registers of bank 3, which 39345c3 aims at (checked in the edit step
-only). Make signoff S11 (a clean clone of f74cbbb, moved to 3c30af3 during the top's placement and to
-39345c3 before its ECO) was still running when this was written; its figures are in runs/make_signoff.rst.
+only). Make signoff S11 (a clean clone of f74cbbb, moved to 3c30af3 during the top's placement, to 39345c3
+before its ECO and to a24821c before the top's sign-off, runs/make_signoff.rst) is the first to build the top
+with all of them. Its partition, L17, is signed off (`SIGNOFF PASS sandpoint_link: 28 passed`). Its top, T23,
+routed with 0 violations, and on the ECO's result sign-off's `slack` (36 of 36: setup +15.4 / +81.7 / +135.3
+ps and hold +21.7 / +12.7 / +3.8 ps at SS / TT / FF in func, shift met) and `electrical` (13 of 13) pass. The
+rest of its sign-off was still running when this was written.
 
-The figures in the table below are still S9's, with E18's beside them where it changed them.
+The figures in the table below are still S9's, with E18's and S11's beside them where they changed them.
 
 doc/release.rst says what a release 1.0 would contain and what stands between it and this run.
 
@@ -75,8 +79,8 @@ the SRAMs' typical-only timing views and are estimates (sign-off notes it on eac
 | partition hold, SS / TT / FF | met | func +26.3 / +14.6 / +7.2 ps, shift +19.7 / +11.2 / +3.3 ps, with the 50 ps hold budget on the core-side outputs | L15 (equal to L14) |
 | top global route | no overflow | 0 overflow, 891 mm; setup -31.4 ps and hold -47.8 ps (against a 10 ps margin, at `u_link0/rx_data[59]`) left on estimates | T21 flow log |
 | top routed | DRC and LVS clean | 775.7 mm of wire, 665,613 vias, 0 router violations; DRC, LVS, routing and grid pass | T21 |
-| top setup, SS / TT / FF | met | -47.4 / +99.9 / +161.9 ps (func; 222 endpoints miss at SS, -2.09 ns); E18: met at every corner in func and shift | T21; E18 (ECO of 3c30af3 on S10's T22, scratch sign-off) |
-| top hold, SS / TT / FF | met | func -14.5 / -0.8 / -26.1 ps (119 PHY inputs of `u_link0` at SS; 21 endpoints at FF, -0.13 ns), shift +6.4 / +2.3 / -11.3, output hold met; E18: func met / met / -12.5 ps (3 endpoints of bank 3), shift met at every corner | T21; E18 |
+| top setup, SS / TT / FF | met | -47.4 / +99.9 / +161.9 ps (func; 222 endpoints miss at SS, -2.09 ns); E18: met at every corner in func and shift; S11 (T23 after the ECO): func +15.4 / +81.7 / +135.3 ps, shift met | T21; E18 (ECO of 3c30af3 on S10's T22, scratch sign-off); S11 |
+| top hold, SS / TT / FF | met | func -14.5 / -0.8 / -26.1 ps (119 PHY inputs of `u_link0` at SS; 21 endpoints at FF, -0.13 ns), shift +6.4 / +2.3 / -11.3, output hold met; E18: func met / met / -12.5 ps (3 endpoints of bank 3), shift met at every corner; S11 (T23 after the ECO): func +21.7 / +12.7 / +3.8 ps, shift +21.7 / +12.7 / +6.9 ps | T21; E18; S11 |
 | flat timing, func and shift | as the views' | func setup -53.9 ps SS (a chain hand-off between partitions, then -47.4 as sign-off), hold -60.0 ps SS inside `u_link0` (the rx_clk0 mux) and -26.1 ps FF; shift hold +6.4 ps SS and -11.3 ps FF, equal to sign-off. E18: func setup met at SS (a lockup latch borrows to 0.0 ps, then +23.3), hold +5.7 ps SS and -12.5 ps FF (bank 3, as sign-off); shift hold +22.2 / +7.2 ps | `scripts/flat_timing.tcl` at 51b2310 on S9's folders; at 3c30af3 on E18's |
 | clock insertion and skew, flat, SS / FF | core and tx within 600 ps of the top pin, skew 100; rx within 350 of the partition pin, skew 80 | core_clk 461.6 to 751.3 ps, skew 227.4 (FF 275.3 to 476.0, 165.3); tx_clk 270.7 to 397.1, skew 84.7 (FF 72.2), met; rx_clk 179.8 to 253.8 from the partition pin, skew 18.0 (FF 21.3), met; E18: core_clk 472.1 to 757.1 ps, skew 223.6 (FF 162.2); tx_clk 239.0 to 409.9, skew 133.7 (FF 113.5), missed; rx met | `scripts/clock_report.tcl` at 51b2310 on S9's folders; at 3c30af3 on E18's folders |
 | clock-pin slew at TT | 60 ps | 111.4 ps on 20 of 9,668 top clock pins (T20: 131.7 ps on 34); partition 23.6 ps; met on T22 after S10's ECO | T21, L15; S10 |
@@ -144,14 +148,12 @@ Open items
 
 Each of these is open. None has been hidden by a waiver.
 
-- **Top setup at SS.** T21: -47.4 ps on 222 endpoints (-2.09 ns); T22 after S10's ECO: -148.7 ps on two scan
-  input paths alone, against a bound counted from the mean register arrival, which commit 3c30af3 counts from
-  `core_clk`'s port instead (doc/constraints.rst). Met at every corner and mode on E18.
-- **Top hold.** E18: func -12.5 ps at FF on three registers of bank 3 (`u_bank3.g_entry[0..2].word[8]`), whose
-  launching net the ECO routed again lighter than its first wire; everything else met in both modes at SS, TT
-  and FF (T22 after S10's ECO: func -6.2 / met / -12.5 ps, shift -22.2 / -8.9 / -4.1 ps at `scan_in[4]`; T21
-  func -14.5 / -0.8 / -26.1 ps). Commit 39345c3 gives paths through the nets that the ECO touches a 30 ps
-  target; it was checked in the edit step only (E18b).
+- **Top setup and hold.** Met in both modes at SS, TT and FF on S11's top after its ECO (sign-off `slack`, 36
+  of 36). Before: T21 setup -47.4 ps on 222 endpoints; T22 after S10's ECO -148.7 ps on two scan input paths,
+  against a bound counted from the mean register arrival, which commit 3c30af3 counts from `core_clk`'s port
+  instead (doc/constraints.rst); E18 func hold -12.5 ps at FF on three registers of bank 3, whose launching
+  net the ECO had routed again lighter than its first wire, which 39345c3's second hold search covers. S11
+  is not a clean run of one commit, so a clean `make signoff` still has to show it.
 - **Top clock tree.** T21 (clock gate copies and SRAM taps): flat core_clk 461.6 to 751.3 ps at SS with 227.4
   ps of skew (T20 419.3 to 767.7, 291.0). Insertion is over 600 ps because the tree builder delays every top
   register by about 200 ps to meet the partitions, which sit on its macro tree about 350 ps after the clock
