@@ -874,3 +874,11 @@ after placement are those of 3c30af3, and its ECO that of 39345c3.
      - +21.7 ps
      - +12.7 ps
      - +6.9 ps
+
+runs/signoff.csv was renewed from T23 after the ECO while S11's sign-off ran: ``signoff run
+signoff/sandpoint.toml -j 4 --only slack,power,routing,placement,size,constrained,exceptions,parasitics,corners
+--record`` from a checkout of a24821c whose build folder is S11's, with its own output folder (9 passed). The
+top's figures moved from T19's: setup slack -162.5 to 0 ps (the borrowing lockup latch), hold -44.4 to +3.8
+ps, 112.2 mW (108.5), 766.0 mm of wire (748.2), 41,690 synthesized cells (40,492), 8,391.6 um2 of cells
+(8,015.1), 45,902 timed endpoints (44,910), 10 exceptions (9). S11's own ``record`` check still reads the file
+of its checkout, T19's.

@@ -10,19 +10,19 @@ sandpoint,bench_oneway_egress_per_kcycle,1000
 sandpoint,bench_oneway_ingress_per_kcycle,1000
 sandpoint,bench_window_end_ns,5935
 sandpoint,bench_window_start_ns,2171
-sandpoint,cell_area_um2,8015.08
+sandpoint,cell_area_um2,8391.62
 sandpoint,core_area_um2,78742.8
 sandpoint,die_area_um2,80034.4
-sandpoint,excepted_endpoints,9582
-sandpoint,exceptions,9
-sandpoint,hold_slack_ns,-0.044366
+sandpoint,excepted_endpoints,9618
+sandpoint,exceptions,10
+sandpoint,hold_slack_ns,0.00376
 sandpoint,max_delays_ns,0.85
 sandpoint,period_ns,0.941
-sandpoint,power_mw,108.509
-sandpoint,setup_slack_ns,-0.16251
-sandpoint,synth_cells,40492
-sandpoint,timed_endpoints,44910
-sandpoint,wire_length_um,748244
+sandpoint,power_mw,112.234
+sandpoint,setup_slack_ns,0
+sandpoint,synth_cells,41690
+sandpoint,timed_endpoints,45902
+sandpoint,wire_length_um,766006
 sandpoint_link,bench_cycles,30429
 sandpoint_link,cell_area_um2,3570.42
 sandpoint_link,core_area_um2,6275.47

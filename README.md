@@ -171,10 +171,11 @@ Each of these is open. None has been hidden by a waiver.
   S10's ECO and on E18.
 - **Slew.** Closed on E18 (no pin over the limit at any corner). S10's 26 pins at SS all hung on one ECO
   buffer, a BUFx4 that had taken 70 loads; the ECO now sizes its buffers by the load they take.
-- **Sign-off record.** runs/signoff.csv holds T19's figures, so T21's `record` check failed on seven of them
-  (setup, cells, power, wire length among them). It has to be renewed from a run whose figures the next whole
-  run repeats (`signoff run --record`), so a clean `make signoff` can pass `record` only after a run of the
-  same flow inputs has been recorded.
+- **Sign-off record.** runs/signoff.csv now holds the top's figures of S11's T23 after its ECO, written by
+  `signoff run signoff/sandpoint.toml --only slack,power,routing,placement,size,constrained,exceptions,parasitics,corners --record`
+  on S11's folders from a checkout of a24821c (its own output folder); the bench figures and the partition's
+  rows are unchanged. S11's own sign-off compares with the file as it was (T19's figures), so its `record`
+  check is expected to fail; a clean run of the same flow inputs should repeat T23's figures.
 - **ECO stage.** `flow/sandpoint/eco.tcl` extracts in a session of its own, swaps LVT cells to SLVT on every
   path under 25 ps of setup (same layout, no new wires), inserts delay cells at the hold endpoints that have
   setup room, buffers nets near the slew limit (sized by their load) and long wires on paths still failing,
