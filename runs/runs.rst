@@ -620,3 +620,63 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
      - 54,695
      - 8,443
      - make_signoff.rst
+   * - L16
+     - partition, in make signoff S10
+     - 8747303
+     - GDS; SIGNOFF PASS (28 passed)
+     - +12.0 (func SS)
+     - 0
+     - +3.3 (shift FF)
+     - 0
+     - 0 (router), DRC pass
+     - 22,574
+     - 3,591
+     - make_signoff.rst
+   * - T22
+     - top, in make signoff S10 (ECO of 61e5995 and 3a1230b)
+     - 8747303 with c249460 and 60e0329 RTL
+     - GDS after the ECO; sign-off not finished (slack, electrical open; clocks met)
+     - -148.7 (func SS, two scan input paths)
+     - -190
+     - -6.2 (SS), -12.5 (FF), shift -22.2 (SS)
+     - 0
+     - 0 (router), DRC pass
+     - not read
+     - not read
+     - make_signoff.rst
+   * - E18
+     - top, ECO of 3c30af3 on T22, scratch sign-off
+     - 3c30af3
+     - GDS; sign-off stopped in its fault check (slack open on 3 endpoints, record on T19's figures)
+     - met (0.0 at a borrowing lockup latch)
+     - 0
+     - -12.5 (func FF, 3 endpoints)
+     - 0
+     - 0 (router), DRC pass
+     - 53,845
+     - 8,362
+     - top_eco.rst
+   * - L17
+     - partition, in make signoff S11
+     - f74cbbb
+     - GDS; SIGNOFF PASS (28 passed)
+     - +12.0 (func SS)
+     - 0
+     - +3.3 (shift FF)
+     - 0
+     - 0 (router)
+     - 22,574
+     - 3,591
+     - make_signoff.rst
+   * - T23
+     - top, in make signoff S11 (stages after placement at 3c30af3, ECO at 39345c3)
+     - f74cbbb, then 3c30af3, 39345c3, a24821c
+     - GDS after the ECO; slack and electrical pass; rest of sign-off running at writing
+     - +15.4 (func SS; 0.0 at a borrowing lockup latch)
+     - 0
+     - +3.8 (func FF)
+     - 0
+     - 0 (router)
+     - 54,237
+     - 8,392
+     - make_signoff.rst
