@@ -882,3 +882,19 @@ top's figures moved from T19's: setup slack -162.5 to 0 ps (the borrowing lockup
 ps, 112.2 mW (108.5), 766.0 mm of wire (748.2), 41,690 synthesized cells (40,492), 8,391.6 um2 of cells
 (8,015.1), 45,902 timed endpoints (44,910), 10 exceptions (9). S11's own ``record`` check still reads the file
 of its checkout, T19's.
+
+By 16:45 the top's sign-off had also passed lock, placement, size, design, structure, grid, crossings,
+equivalence, LVS, bench, coverage, power, macros, gatesim, IR, routing, exceptions, constrained, SDC,
+mutants, DRC, RTL, levels and goals, and failed ``clocks`` (7 of 10) on port skew alone::
+
+    fail port_skew/func/SS/core_clk: 0.062263 ns (at most 0.04705), u_ingress.port_flit[3]$_DFF_P_/CLK at 0.6698, mean 0.6076; 81 of 263 port registers over
+
+(59.4 ps at TT, 57.9 ps at FF). T22 after S10's ECO and E18 met it with the same tree: on T23 the wire that
+``clkbuf_1_1_1_clk_regs`` drives carries 29.2 fF (T22 14.8 fF), so ``clkbuf_2_3_0_clk_regs`` takes 77.0 ps
+(41.2 ps) and the branch that holds the port registers arrives 48 ps later. The clock wires are routed with
+the rest in the flow's global and detailed routing, so a change of the signal nets around them (here the
+repairs' new hold buffers at the ports in shift) can move them. The planted fault and the record were still
+running. Steps beside the sign-off: scan shift passed at both levels (``SCAN SHIFT PASS: sandpoint_link, 8
+chains, 1626 shift cycles``, ``sandpoint, 8 chains, 8872 shift cycles``), the four-state runs passed (partition
+RTL and netlist, top RTL), and IR held within the top's 2.5% at the three bump phases (worst rail 1.67% as
+modelled, 1.64% with the rails swapped, 1.60% shifted by half a pitch).

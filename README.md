@@ -41,8 +41,10 @@ only). Make signoff S11 (a clean clone of f74cbbb, moved to 3c30af3 during the t
 before its ECO and to a24821c before the top's sign-off, runs/make_signoff.rst) is the first to build the top
 with all of them. Its partition, L17, is signed off (`SIGNOFF PASS sandpoint_link: 28 passed`). Its top, T23,
 routed with 0 violations, and on the ECO's result sign-off's `slack` (36 of 36: setup +15.4 / +81.7 / +135.3
-ps and hold +21.7 / +12.7 / +3.8 ps at SS / TT / FF in func, shift met) and `electrical` (13 of 13) pass. The
-rest of its sign-off was still running when this was written.
+ps and hold +21.7 / +12.7 / +3.8 ps at SS / TT / FF in func, shift met) and `electrical` (13 of 13) pass,
+with every other check read by 16:45 (DRC, LVS, IR, mutants, gatesim among them), except `clocks`: port skew at
+the fabric port registers is 62.3 ps at SS against 47.05, because one branch of the core_clk register tree
+was routed at twice T22's capacitance. The planted fault and the record had not finished.
 
 The figures in the table below are still S9's, with E18's and S11's beside them where they changed them.
 
@@ -167,8 +169,11 @@ Each of these is open. None has been hidden by a waiver.
   FF): the tree builder hangs `u_link2`'s and `u_link3`'s tx_clk pins on one BUFx12, and `u_link3`'s pin sees
   271 ps of slew after 88 ps of wire, which makes that partition's own tree 80 to 95 ps slower. The fix, a
   buffer for each partition's tx_clk pin placed beside it by the clock script, is not yet in the flow. The
-  rx clocks meet their targets. Sign-off's own clock items (port skew, clock-pin slew) are met on T22 after
-  S10's ECO and on E18.
+  rx clocks meet their targets. Sign-off's clock-pin slew is met on T22, E18 and T23. Its port skew is met on
+  T22 after S10's ECO and on E18 but not on T23 (62.3 ps at SS against 47.05 on 81 of 263 fabric port
+  registers): with the same tree, T23's routing gave the trunk net from `clkbuf_1_1_1_clk_regs` 29.2 fF
+  against 14.8 fF and that branch arrives 48 ps later. The clock wires are routed with the signal nets, so
+  they move when the nets around them change.
 - **Slew.** Closed on E18 (no pin over the limit at any corner). S10's 26 pins at SS all hung on one ECO
   buffer, a BUFx4 that had taken 70 loads; the ECO now sizes its buffers by the load they take.
 - **Sign-off record.** runs/signoff.csv now holds the top's figures of S11's T23 after its ECO, written by
