@@ -33,6 +33,9 @@ commit 3c30af3 on T22 from a scratch checkout (runs/top_eco.rst): every setup an
 slew item met, with func hold at FF left at -12.5 ps on three registers of bank 3. Make signoff S11 (a clean
 clone of f74cbbb, moved to 3c30af3 during the top's placement and to 39345c3 before its ECO) is the first to
 build the top with those changes; it is not a clean run of one commit, so it cannot be the candidate either.
+Its partition is signed off (L17), and its top (T23) passed every sign-off check read by the end of the
+session but ``clocks``, on port skew (62.3 ps at SS against 47.05), with the planted fault and the record
+unfinished. runs/signoff.csv now holds T23's figures.
 
 .. list-table::
    :header-rows: 1
