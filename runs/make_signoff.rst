@@ -898,3 +898,13 @@ running. Steps beside the sign-off: scan shift passed at both levels (``SCAN SHI
 chains, 1626 shift cycles``, ``sandpoint, 8 chains, 8872 shift cycles``), the four-state runs passed (partition
 RTL and netlist, top RTL), and IR held within the top's 2.5% at the three bump phases (worst rail 1.67% as
 modelled, 1.64% with the rails swapped, 1.60% shifted by half a pitch).
+
+The project's flat timing and clock report were run at 17:00 on S11's sign-off folders from the checkout of
+a24821c (``make flat-timing`` and ``make clock-report`` with S11's folders named, beside the sign-off's last
+checks). Flat timing failed on one path: func setup at SS -7.1 ps on the chain hand-off from
+``u_link1/scan_lockup2`` to ``u_link2/u_tx_buffer.g_entry[8].value[0]/SI`` (bounded at 850 ps; sign-off
+times the partitions as views and does not see it), then +0.0 ps at a borrowing lockup latch and +3.6 ps;
+func hold +9.0 ps at SS and +6.8 ps at FF, shift met at both corners. The clock report failed on core_clk alone:
+475.4 to 738.3 ps from the top pin with 200.1 ps of skew at SS (FF 281.6 to 446.4 ps, 129.1 ps), against
+600 and 100 ps; tx_clk read 261.3 to 394.5 ps with 93.8 ps of skew (FF 79.6 ps), within its 100 ps, where
+T22 and E18 had read 133.7 ps; the rx clocks, clock-pin slew at TT, shift mode and the partition alone passed.

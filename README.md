@@ -83,8 +83,8 @@ the SRAMs' typical-only timing views and are estimates (sign-off notes it on eac
 | top routed | DRC and LVS clean | 775.7 mm of wire, 665,613 vias, 0 router violations; DRC, LVS, routing and grid pass | T21 |
 | top setup, SS / TT / FF | met | -47.4 / +99.9 / +161.9 ps (func; 222 endpoints miss at SS, -2.09 ns); E18: met at every corner in func and shift; S11 (T23 after the ECO): func +15.4 / +81.7 / +135.3 ps, shift met | T21; E18 (ECO of 3c30af3 on S10's T22, scratch sign-off); S11 |
 | top hold, SS / TT / FF | met | func -14.5 / -0.8 / -26.1 ps (119 PHY inputs of `u_link0` at SS; 21 endpoints at FF, -0.13 ns), shift +6.4 / +2.3 / -11.3, output hold met; E18: func met / met / -12.5 ps (3 endpoints of bank 3), shift met at every corner; S11 (T23 after the ECO): func +21.7 / +12.7 / +3.8 ps, shift +21.7 / +12.7 / +6.9 ps | T21; E18; S11 |
-| flat timing, func and shift | as the views' | func setup -53.9 ps SS (a chain hand-off between partitions, then -47.4 as sign-off), hold -60.0 ps SS inside `u_link0` (the rx_clk0 mux) and -26.1 ps FF; shift hold +6.4 ps SS and -11.3 ps FF, equal to sign-off. E18: func setup met at SS (a lockup latch borrows to 0.0 ps, then +23.3), hold +5.7 ps SS and -12.5 ps FF (bank 3, as sign-off); shift hold +22.2 / +7.2 ps | `scripts/flat_timing.tcl` at 51b2310 on S9's folders; at 3c30af3 on E18's |
-| clock insertion and skew, flat, SS / FF | core and tx within 600 ps of the top pin, skew 100; rx within 350 of the partition pin, skew 80 | core_clk 461.6 to 751.3 ps, skew 227.4 (FF 275.3 to 476.0, 165.3); tx_clk 270.7 to 397.1, skew 84.7 (FF 72.2), met; rx_clk 179.8 to 253.8 from the partition pin, skew 18.0 (FF 21.3), met; E18: core_clk 472.1 to 757.1 ps, skew 223.6 (FF 162.2); tx_clk 239.0 to 409.9, skew 133.7 (FF 113.5), missed; rx met | `scripts/clock_report.tcl` at 51b2310 on S9's folders; at 3c30af3 on E18's folders |
+| flat timing, func and shift | as the views' | func setup -53.9 ps SS (a chain hand-off between partitions, then -47.4 as sign-off), hold -60.0 ps SS inside `u_link0` (the rx_clk0 mux) and -26.1 ps FF; shift hold +6.4 ps SS and -11.3 ps FF, equal to sign-off. E18: func setup met at SS (a lockup latch borrows to 0.0 ps, then +23.3), hold +5.7 ps SS and -12.5 ps FF (bank 3, as sign-off); shift hold +22.2 / +7.2 ps. T23 (S11): func setup -7.1 ps SS on one chain hand-off bounded at 850 ps, hold +9.0 / +6.8 ps; shift met | `scripts/flat_timing.tcl` at 51b2310 on S9's folders; at 3c30af3 on E18's; at a24821c on S11's |
+| clock insertion and skew, flat, SS / FF | core and tx within 600 ps of the top pin, skew 100; rx within 350 of the partition pin, skew 80 | core_clk 461.6 to 751.3 ps, skew 227.4 (FF 275.3 to 476.0, 165.3); tx_clk 270.7 to 397.1, skew 84.7 (FF 72.2), met; rx_clk 179.8 to 253.8 from the partition pin, skew 18.0 (FF 21.3), met; E18: core_clk 472.1 to 757.1 ps, skew 223.6 (FF 162.2); tx_clk 239.0 to 409.9, skew 133.7 (FF 113.5), missed; rx met. T23 (S11): core_clk 475.4 to 738.3 ps, skew 200.1 (FF 129.1), missed; tx_clk 261.3 to 394.5, skew 93.8 (FF 79.6), met; rx met | `scripts/clock_report.tcl` at 51b2310 on S9's folders; at 3c30af3 on E18's folders; at a24821c on S11's |
 | clock-pin slew at TT | 60 ps | 111.4 ps on 20 of 9,668 top clock pins (T20: 131.7 ps on 34); partition 23.6 ps; met on T22 after S10's ECO | T21, L15; S10 |
 | port skew (fabric port registers) | sign-off's bound, 47.1 ps | 57.1 ps at SS on 78 of 263 (T20: 109.3 on 11); met on T22 after S10's ECO | T21; S10 |
 | Gray buses, routed | 850 ps per bit, 150 ps spread | all 16 pass: worst bit 221.8 ps, spread 25.4 ps (SS); 115.3 and 8.5 ps (FF) | `scripts/gray_report.tcl` at 51b2310 on S9's folders, runs/gray_buses.rst |
@@ -169,7 +169,8 @@ Each of these is open. None has been hidden by a waiver.
   FF): the tree builder hangs `u_link2`'s and `u_link3`'s tx_clk pins on one BUFx12, and `u_link3`'s pin sees
   271 ps of slew after 88 ps of wire, which makes that partition's own tree 80 to 95 ps slower. The fix, a
   buffer for each partition's tx_clk pin placed beside it by the clock script, is not yet in the flow. The
-  rx clocks meet their targets. Sign-off's clock-pin slew is met on T22, E18 and T23. Its port skew is met on
+  rx clocks meet their targets. On T23 tx_clk meets its skew again (93.8 ps at SS, 79.6 at FF) and core_clk
+  reads 475.4 to 738.3 ps with 200.1 ps of skew. Sign-off's clock-pin slew is met on T22, E18 and T23. Its port skew is met on
   T22 after S10's ECO and on E18 but not on T23 (62.3 ps at SS against 47.05 on 81 of 263 fabric port
   registers): with the same tree, T23's routing gave the trunk net from `clkbuf_1_1_1_clk_regs` 29.2 fF
   against 14.8 fF and that branch arrives 48 ps later. The clock wires are routed with the signal nets, so
