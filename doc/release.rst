@@ -34,8 +34,9 @@ slew item met, with func hold at FF left at -12.5 ps on three registers of bank 
 clone of f74cbbb, moved to 3c30af3 during the top's placement and to 39345c3 before its ECO) is the first to
 build the top with those changes; it is not a clean run of one commit, so it cannot be the candidate either.
 Its partition is signed off (L17), and its top (T23) passed every sign-off check read by the end of the
-session but ``clocks``, on port skew (62.3 ps at SS against 47.05), with the planted fault and the record
-unfinished. runs/signoff.csv now holds T23's figures.
+session but ``clocks``, on port skew (62.3 ps at SS against 47.05), and ``record``, against T19's figures:
+``SIGNOFF FAIL sandpoint (not signed off): 29 passed; failed: clocks, record``. runs/signoff.csv now holds
+T23's figures.
 
 .. list-table::
    :header-rows: 1

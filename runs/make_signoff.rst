@@ -908,3 +908,10 @@ func hold +9.0 ps at SS and +6.8 ps at FF, shift met at both corners. The clock 
 475.4 to 738.3 ps from the top pin with 200.1 ps of skew at SS (FF 281.6 to 446.4 ps, 129.1 ps), against
 600 and 100 ps; tx_clk read 261.3 to 394.5 ps with 93.8 ps of skew (FF 79.6 ps), within its 100 ps, where
 T22 and E18 had read 133.7 ps; the rx clocks, clock-pin slew at TT, shift mode and the partition alone passed.
+
+S11's top sign-off ended at 17:15::
+
+    SIGNOFF FAIL sandpoint (not signed off): 29 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt
+
+The planted fault was caught (``faults`` 1 of 1), and ``record`` failed on 9 of 26 items against the file of
+its checkout, T19's figures, which T23's have since replaced.

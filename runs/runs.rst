@@ -671,7 +671,7 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
    * - T23
      - top, in make signoff S11 (stages after placement at 3c30af3, ECO at 39345c3)
      - f74cbbb, then 3c30af3, 39345c3, a24821c
-     - GDS after the ECO; slack and electrical pass; rest of sign-off running at writing
+     - GDS after the ECO; SIGNOFF FAIL (29 pass; clocks on port skew, record on T19's figures)
      - +15.4 (func SS; 0.0 at a borrowing lockup latch)
      - 0
      - +3.8 (func FF)

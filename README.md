@@ -44,7 +44,9 @@ routed with 0 violations, and on the ECO's result sign-off's `slack` (36 of 36: 
 ps and hold +21.7 / +12.7 / +3.8 ps at SS / TT / FF in func, shift met) and `electrical` (13 of 13) pass,
 with every other check read by 16:45 (DRC, LVS, IR, mutants, gatesim among them), except `clocks`: port skew at
 the fabric port registers is 62.3 ps at SS against 47.05, because one branch of the core_clk register tree
-was routed at twice T22's capacitance. The planted fault and the record had not finished.
+was routed at twice T22's capacitance. Its verdict: `SIGNOFF FAIL sandpoint (not signed off): 29 passed;
+failed: clocks, record; not applicable: frozen, antenna, rebuilt`. `record` compared with T19's figures, which
+runs/signoff.csv has since been renewed from T23's.
 
 The figures in the table below are still S9's, with E18's and S11's beside them where they changed them.
 
