@@ -36,8 +36,8 @@ inputs' bound in func is counted from `core_clk`'s port, the flow's mode holds t
 in shift, and the ECO swaps paths under 25 ps to SLVT, sizes its slew buffers by their load and searches for
 hold again after its edits. Run E18, 3c30af3's ECO on T22, was signed off from a scratch checkout on S10's
 folders: every setup and shift item met at SS, TT and FF, no slew pin, flat setup and shift met, and one miss
-left, func hold at FF -12.5 ps on three registers of bank 3, which 39345c3 aims at (checked in the edit step
-only). Make signoff S11 (a clean clone of f74cbbb, moved to 3c30af3 during the top's placement, to 39345c3
+left, func hold at FF -12.5 ps on three registers of bank 3, which 39345c3 aims at and which S11's top,
+built with it, meets. Make signoff S11 (a clean clone of f74cbbb, moved to 3c30af3 during the top's placement, to 39345c3
 before its ECO and to a24821c before the top's sign-off, runs/make_signoff.rst) is the first to build the top
 with all of them. Its partition, L17, is signed off (`SIGNOFF PASS sandpoint_link: 28 passed`). Its top, T23,
 routed with 0 violations, and on the ECO's result sign-off's `slack` (36 of 36: setup +15.4 / +81.7 / +135.3
