@@ -915,3 +915,10 @@ S11's top sign-off ended at 17:15::
 
 The planted fault was caught (``faults`` 1 of 1), and ``record`` failed on 9 of 26 items against the file of
 its checkout, T19's figures, which T23's have since replaced.
+
+The steps after the sign-off then ran in S11's own checkout (a24821c). ``gray-report`` passed at SS and FF
+(all 16 buses, worst bit 221.8 ps, spread 25.4 ps at SS), ``floorplan-figures`` passed (SLVT 0.7% of the
+partition, 4.2% of the top, 2.0% of the die), ``clock-report`` and ``flat-timing`` failed as read above, and
+``make handoff`` wrote the views and failed its comparison at the top's outputs as on S7: ``compare_views: FAIL
+at SS, 1837 port checks differ by more than 10 ps or exist on one side only`` (TT 520, FF 196; at SS output hold
+up to 48.6 ps optimistic, output setup up to 11.5 ps, inputs within 0.05 ps).
