@@ -296,13 +296,14 @@ module link_monitor
     end
   end
 
-  // Training words carry the locked mark only for a lock seen after the last request, and never in PROBE
-  // or UP.
+  // Training words carry the locked mark only for a lock seen after the last request. The mark holds from
+  // the lock through PROBE and UP until the lock is dropped, so that it never changes on the edge that ends
+  // the training words.
   always_ff @(posedge clk) begin
     if (rst) begin
       mark_locked <= 1'b0;
     end else begin
-      mark_locked <= search_next && locked && !relock_next;
+      mark_locked <= locked && !relock_next;
     end
   end
 

@@ -145,9 +145,11 @@ module ctrl_gen
     assign periodic_sent = ctrl_sent[l] & ~ack_first;
     assign ctrl_request[l] = link_up[l] & (ack_first | periodic[l]);
     // Until its RESTART_ACK arrives, a link of a die whose restart is complete alternates RESTART with CONTROL,
-    // starting with RESTART. The ACK needs a round trip, and on a slow link the far end's control timeout would
-    // expire if only RESTART words arrived meanwhile.
-    assign send_restart = ~synced[l] & (~restart_done | restart_turn[l]);
+    // counted from the link's first slot, which is a RESTART; until the restart is complete every slot is a
+    // RESTART. The ACK needs a round trip, and on a slow link the far end's control timeout would expire if only
+    // RESTART words arrived meanwhile. The kind is chosen from the completion state of the next cycle, in which
+    // the partition port register sets the RESTART flag, so that kind and flag come from one state.
+    assign send_restart = ~synced[l] & (~done_next | restart_turn[l]);
     assign ctrl_kind[3*l +: 3] = ack_first ? KIND_RESTART_ACK : (send_restart ? KIND_RESTART : KIND_CONTROL);
     assign rx_count[8*l +: 8] = received[l];
 
