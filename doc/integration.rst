@@ -147,8 +147,8 @@ synchronizer in its own domain.
      - 8 cycles of the link's ``rx_clkN``
 
 At power-on, start the clocks, hold every reset low for at least its length, and release them in any order.
-The links then train and come up by themselves, and ``fin_ready`` rises 2 cycles after the core reset has passed
-the synchronizer.
+The links then train and come up by themselves, and ``fin_ready`` rises at the fourth rising edge of ``core_clk``
+at which ``core_rst_n`` is high.
 
 - A tx or rx reset alone loses no flit. The affected links go down, retrain, and the unacknowledged flits are
   sent again.
@@ -173,8 +173,11 @@ Ingress:
 Egress:
 
 - Accept a flit on every cycle that ``fout_valid`` is 1.
+- Lower ``fout_ready`` at least 5 cycles before the receiver stops taking flits. Up to 5 flits that the block
+  picked before it saw ``fout_ready`` at 0 still arrive, in the 5 cycles after it falls.
 - Grant one ``fout_credit`` pulse per free entry of the receive buffer, and at least 12 in all for the full rate.
-  The receive buffer therefore has at least 12 entries.
+  Hold out at most 255 credits at once, because the block's 8-bit egress credit count wraps to 0 at 256 and the
+  egress stops. The receive buffer therefore has 12 to 255 entries.
 - Hold ``fout_ready`` at 0 and grant nothing while the mesh stop's egress receiver is in reset. After that reset,
   and whenever ``fin_ready`` rises after a reset of the block, grant the whole free buffer again.
 - Configuration responses (bit 127 set) arrive on the same port, ahead of data.

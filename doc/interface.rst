@@ -188,7 +188,8 @@ A flit is 128 bits. Bit 127 tells a data flit (0) from a configuration packet (1
      - 0
    * - 123:120
      - destination, 0 to 15
-     - target in 122:120: 0 to 3 partition N, 4 the top, others answered with data 0; bit 123 ignored
+     - target in 122:120: 0 to 3 partition N, 4 the top, others answered with data 0; bit 123 ignored and
+       copied into the response
    * - 119:112
      - carried unchanged
      - register index
@@ -200,7 +201,7 @@ A flit is 128 bits. Bit 127 tells a data flit (0) from a configuration packet (1
      - 0
    * - 31:0
      - carried unchanged
-     - write data; read data in the response
+     - write data, ignored in a read; read data in the response
    * - 47:6
      - address bits that the sprayer hashes
      - 
@@ -222,8 +223,9 @@ transferred, and the mesh stop keeps it.
 
 - While ``fin_ready`` is 0 the mesh stop holds no credits of either kind: it sets both counts to 0.
 - ``fin_ready`` is 0 during core reset, from the third rising edge of ``core_clk`` after ``core_rst_n``
-  falls (the reset synchronizer's two stages), and rises 2 cycles after the synchronized core reset ends. Before
-  that third edge of a power-on reset its value is undefined, and the mesh stop must not act on it.
+  falls (the reset synchronizer's two stages), and rises at the fourth rising edge of ``core_clk`` at which
+  ``core_rst_n`` is high. Before that third edge of a power-on reset its value is undefined, and the mesh stop
+  must not act on it.
 - After ``fin_ready`` rises, the top returns 8 data credits and 2 configuration credits, one pulse of each kind
   per cycle, then one pulse for each entry freed.
 - Data flits and configuration packets wait in separate buffers (8 and 2 entries). A configuration packet never
@@ -243,11 +245,16 @@ it holds an egress credit, and every flit uses one.
   ``fin_ready`` rises, grants every free entry of its receive buffer again, then one per entry freed. Both
   directions thus resynchronize after a reset of either side.
 - For the full rate the mesh stop must grant at least 12 credits (the credit round trip is under 12 cycles).
+- The top's egress credit count has 8 bits. A 256th credit held at once wraps it to 0 and stops the egress.
+  The mesh stop must therefore hold out at most 255 credits, which limits its receive buffer to 255 entries.
+- Up to 5 flits that the top picked before it saw ``fout_ready`` at 0 still come out, in the 5 core cycles after
+  ``fout_ready`` falls. The mesh stop must lower ``fout_ready`` at least 5 cycles before its receiver stops
+  taking flits.
 
 Configuration responses share the egress with data flits. Every configuration packet is answered by exactly one
-response with bit 127 set, the same write bit, target, register index and tag. A read returns the register's
-value in bits 31:0, a write returns 0 there. Packets to one target are answered in order. A response takes the
-next egress credit ahead of data.
+response with bit 127 set and the packet's write bit, bits 123:120 (bit 123 copied as received), register index
+and tag. A read returns the register's value in bits 31:0, a write returns 0 there. Packets to one target are
+answered in order. A response takes the next egress credit ahead of data.
 
 Link word
 ---------
@@ -366,7 +373,8 @@ In UP the link goes down, with ``link_cause`` set, when:
      - no good CONTROL word for ``CTRL_TIMEOUT`` cycles, or a good PROBE word with its flag clear received (the
        far end retrains and no longer hears us)
    * - 2
-     - ``CRC_LIMIT.count`` CRC errors within one window of ``CRC_LIMIT.window`` cycles
+     - ``CRC_LIMIT.count`` CRC errors within one window of ``CRC_LIMIT.window`` cycles (windows run back to
+       back from the entry to UP)
    * - 3
      - words outstanding and the acknowledged count unchanged for ``ACK_TIMEOUT`` cycles
 
@@ -380,7 +388,8 @@ that the far end no longer hears is taken down.
 The deskew drops its lock on entry to DOWN and on an rx reset, and ignores every word sampled while the rx
 side is in reset. It searches while the state is DOWN or TRAIN: it locks once each lane holds a training word of
 index 0
-within its last four words, and takes the position of that word as the lane's offset (0 to 3). After lock it
+within its last four words, and takes the position of that word as the lane's offset (0 to 3), counted from
+the newest word (0). After lock it
 passes words with those offsets and drops training words. The RX side also drops IDLE words. Only DATA,
 CONTROL, RESTART and RESTART_ACK words with a good CRC appear on ``rxc``, and only in UP. While searching, an aligned training word whose lanes show different indices drops the
 lock and the search starts again, so a lock taken on words from before a change of lane skew does not stand.
@@ -408,7 +417,8 @@ Partition registers
 
 Registers are 32 bits, indexed by ``cfg_addr``. Every ``cfg_valid`` pulse is answered by one ``cfg_rvalid``
 pulse exactly 2 cycles later, with the register's value for a read and 0 for a write. Unlisted indices read 0
-and ignore writes. Accesses are ignored during core reset.
+and ignore writes. Bits outside the listed fields read 0 and ignore writes. Accesses are ignored during core
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -427,23 +437,29 @@ and ignore writes. Accesses are ignored during core reset.
      - CTRL_TIMEOUT
      - RW
      - 256
-     - [15:0] cycles
+     - [15:0] cycles, at least 210. The first CONTROL word can arrive up to two one-way latencies and one
+       CONTROL interval after the entry to UP, about 210 cycles at the 84-cycle latency limit (longer on the
+       first link of a restart, see Restart). Smaller values are not supported, and 0 or 1 keeps the link down.
    * - 0x02
      - CRC_LIMIT
      - RW
      - 0x0400_0004
-     - [7:0] count, [31:16] window in cycles
+     - [7:0] count, [31:16] window in cycles. A count of 0 acts as 1, and a window of 0 as 65,536 cycles.
    * - 0x03
      - ACK_TIMEOUT
      - RW
      - 1024
-     - [15:0] cycles
+     - [15:0] cycles, at least 210. The first acknowledgement of a word can arrive up to two one-way latencies
+       and one CONTROL interval after it is sent (longer on the first link of a restart). Smaller values are not
+       supported. With 0 or 1 the link goes down (cause 3) a few cycles after a word becomes outstanding, which
+       at the top is a few cycles after each entry to UP.
    * - 0x04
      - LINK_STATUS
      - RO
      - 
      - [1:0] state (0 DOWN, 1 TRAIN, 2 PROBE, 3 UP), [3:2] link_cause, [4] deskew locked, [5] tx side in
-       reset, [6] rx side in reset, [23:8] lane offsets (lane i in bits 2i+9:2i+8)
+       reset, [6] rx side in reset, [23:8] lane offsets counted from the newest word (0), lane i in bits
+       2i+9:2i+8
    * - 0x05
      - CRC_ERRORS
      - RO
@@ -532,10 +548,12 @@ Sender
   and its destination's window is open, then goes to the sprayer in order (head of line).
 - The tagger holds, for each destination d, ``next[d]`` and ``acked[d]`` (8 bits, reset 0). A flit is sent only
   while ``next[d] - acked[d] < 16``. It takes sequence ``next[d]``, and ``next[d]`` advances.
-- The sprayer picks the link of the flit's bucket from the remap table. If that link is unusable or has no
-  credit, it picks the usable link with the most credits, the lower number on a tie. With no credit on any
-  usable link the flit waits. A link is usable when ``link_up`` is 1, its ``LINK_MASK`` bit is set and it is
-  ready for data, which is synchronized with the far end's RESTART answered (see Restart).
+- The sprayer picks the link of the flit's bucket from the remap table. A link with a RESTART_ACK, RESTART or
+  CONTROL word waiting takes no data flit in that cycle. If that link is unusable, has no credit or has such a
+  word waiting, the flit goes to the usable link with the most credits, the lower number on a tie. When no
+  usable link has a credit and no such word waiting, the flit waits. A link is usable when ``link_up`` is 1,
+  its ``LINK_MASK`` bit is set and it is ready for data, which is synchronized with the far end's RESTART
+  answered (see Restart).
 - The remap table maps bucket b to the (b mod n)-th usable link in ascending order, n being the number of usable
   links. It is rebuilt, one entry per cycle, whenever the set of usable links changes.
 - Each link has a credit count, loaded with ``EB_DEPTH`` when ``link_up`` rises, decremented per word sent and
@@ -590,7 +608,8 @@ its core reset a die also uses this exchange to restart the far die's sequence s
 - ``synced[L]`` is 0 after core reset and while L is down. A RESTART_ACK received on L sets it. While L is up
   and not synchronized, the die drops every DATA and CONTROL word that arrives on L, and sends RESTART on L in
   the slots of its CONTROL words. Once the die's own restart is complete, those slots alternate between RESTART
-  and CONTROL, starting with RESTART.
+  and CONTROL, counted from the link's first slot, which is a RESTART. Until the restart is complete, every slot
+  is a RESTART.
 - A link carries data flits and resends only once it is synchronized and the die has sent a RESTART_ACK on it
   since it came up. The far end drops DATA until that RESTART_ACK reaches it, and the RESTART_ACK goes out
   ahead of any data word on the link.
@@ -696,7 +715,8 @@ Requests that meet
      - the resend goes first
    * - link credit
      - RESTART_ACK, RESTART or CONTROL, resend, new flit
-     - in that order
+     - in that order. A link with a RESTART_ACK, RESTART or CONTROL word waiting takes no data flit in that
+       cycle, and the flit goes to the usable link with the most credits.
    * - acknowledged pointer
      - CONTROL pointers for one destination from two links
      - the more advanced one is taken

@@ -11,8 +11,9 @@ in its in-flight store until a control word from the receiver reports it deliver
 or one lost to a CRC error, is therefore sent again on another link.
 
 The block moves one flit per core cycle (1.0625 GHz) in each direction and keeps that rate with any one link
-down. It is built in ASAP7 and signed off at SS 0.63 V 100 C for setup and at FF for hold. What is seen at the
-ports and registers is specified in *Sandpoint-D2D interface*.
+down, for flits spread evenly over the destinations (see Round trip and window). It is built in ASAP7 and
+signed off at SS 0.63 V 100 C for setup and at FF for hold. What is seen at the ports and registers is specified
+in *Sandpoint-D2D interface*.
 
 Levels and names
 ----------------
@@ -461,8 +462,13 @@ With all 16 destinations evenly loaded, 256 flits may be in flight, which covers
 That leaves 143 ns (about 71 ns each way) for the PHY adapters, the channel and words queued in the TX buffers,
 at most (``EB_DEPTH`` - 1) x 2.5 ns each way (27.5 ns at depth 12). The restart rules set a tighter limit:
 each link's one-way latency must lie between 24 and 84 cycles (22.6 to 79.1 ns), which leaves about 55 ns each
-way for the PHY adapters, the channel and the TX queue. The sustained workload spreads its flits over all 16
-destinations. The rate of one destination alone is measured in the runs, see runs/.
+way for the PHY adapters, the channel and the TX queue. The rate of one destination alone is measured in the
+runs, see runs/.
+
+One flit per cycle with one link down is required for flits spread evenly over the 16 destinations, each once
+in every 16 flits, as the sustained workload sends them. With destinations drawn at random, a full window stops
+the ingress (head of line), and the rate is lower. In simulation with one link masked we measured 0.969 to
+0.998 flits per cycle at ingress for random destinations, against 1.000 for even interleaving.
 
 Write queue
 ~~~~~~~~~~~

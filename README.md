@@ -68,7 +68,7 @@ the SRAMs' typical-only timing views and are estimates (sign-off notes it on eac
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, one link down | 1,000 flits per 1,000 cycles at ingress and egress | 1,000 and 1,000 | top bench `+test=workload`, sign-off bench in T21 |
+| throughput, one link down | 1,000 flits per 1,000 cycles at ingress and egress, for flits spread evenly over the 16 destinations (each once in every 16 flits). Random destinations run slower, see *Sandpoint-D2D specification*, Round trip and window | 1,000 and 1,000 | top bench `+test=workload`, sign-off bench in T21 |
 | one-way traffic | full rate, no link down | 1,000 and 1,000 | top bench `+test=oneway`, T21 |
 | one destination alone | derived, window of 16 | 204 flits per 1,000 cycles at ingress, 223 at egress (links of 24 to 84 cycles one way) | top bench `+test=oneway`, T21 |
 | in-order latency | at most 7 core cycles from the partition's port register | 6 cycles, every link to every destination (64 flits), bound asserted on each | top bench (`FIGURE inorder_latency_cycles`), sign-off `goals` in T21 |
