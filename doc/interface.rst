@@ -437,8 +437,8 @@ reset.
      - CTRL_TIMEOUT
      - RW
      - 256
-     - [15:0] cycles, at least 210. The first CONTROL word can arrive up to two one-way latencies and one
-       CONTROL interval after the entry to UP, about 210 cycles at the 84-cycle latency limit (longer on the
+     - [15:0] cycles, at least 220. The first CONTROL word can arrive up to two one-way latencies and one
+       CONTROL interval after the entry to UP, about 215 cycles at the 84-cycle latency limit (longer on the
        first link of a restart, see Restart). Smaller values are not supported, and 0 or 1 keeps the link down.
    * - 0x02
      - CRC_LIMIT
@@ -449,7 +449,7 @@ reset.
      - ACK_TIMEOUT
      - RW
      - 1024
-     - [15:0] cycles, at least 210. The first acknowledgement of a word can arrive up to two one-way latencies
+     - [15:0] cycles, at least 220. The first acknowledgement of a word can arrive up to two one-way latencies
        and one CONTROL interval after it is sent (longer on the first link of a restart). Smaller values are not
        supported. With 0 or 1 the link goes down (cause 3) a few cycles after a word becomes outstanding, which
        at the top is a few cycles after each entry to UP.

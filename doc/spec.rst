@@ -229,13 +229,13 @@ Clocks and modes
 
 The functional clocks are asynchronous to each other. The rx period is set 300 ppm short to cover the far die's
 clock. Signals cross between them as Gray pointers (see Gray buses) or as single bits into two-flip-flop
-synchronizers, each bounded at 850 ps from launch to the first stage. The TX side of a partition reads four bits
-of the core's link state (UP, PROBE, the PROBE flag and the training mark), which one core edge can change
-together and which may then be captured a tx cycle apart. It takes them only when two successive samples agree,
-so that no word is built from a mix of two core states. Each clock passes one ``clock_mux`` at the top before it reaches a register, which selects ``scan_clk``
-while ``scan_en`` is 1. The partition therefore has three clock ports (``core_clk``, ``tx_clk``, ``rx_clk``) and no
-``scan_clk``. Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper, with ``scan_en`` on the test
-enable.
+synchronizers, each bounded at 850 ps from launch to the first stage. The TX side of a partition reads four bits of
+the core's link state (UP, PROBE, the PROBE flag and the training mark), which one core edge can change together
+and which may then be captured a tx cycle apart. It takes them only when two successive samples agree, so that no
+word is built from a mix of two core states. Each clock passes one ``clock_mux`` at the top before it reaches a
+register, which selects ``scan_clk`` while ``scan_en`` is 1. The partition therefore has three clock ports
+(``core_clk``, ``tx_clk``, ``rx_clk``) and no ``scan_clk``. Clock gates are ``ICGx*`` cells behind the
+``clock_gate`` wrapper, with ``scan_en`` on the test enable.
 
 Two modes are signed off:
 
