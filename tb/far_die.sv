@@ -66,6 +66,7 @@ module far_die (
   logic [7:0]  freeze_flip [4];
   bit          freeze_arm [4];               // at the next CONTROL from the dut
   bit          count_restart [4];            // count words from the dut from 0 at each bring-up, as the top does
+  logic [3:0]  hold_acks = 4'h0;             // RESTART_ACKs owed on these links wait
   real         held_ns [16];                 // since then a flit for this destination waits at the sprayer
 
   // LINK STATE
@@ -804,7 +805,7 @@ module far_die (
     if (silent[link]) begin
       return link_word(KIND_IDLE, 1'b0, '0, '0, '0);
     end
-    if (pending_acks[link] > 0) begin
+    if (pending_acks[link] > 0 && !hold_acks[link]) begin
       pending_acks[link]--;
       sent_count[link]++;
       since_ctrl[link]++;

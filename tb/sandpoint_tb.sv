@@ -184,8 +184,13 @@ module sandpoint_tb;
     u_mesh.cfg_read(target, index, value);
   endtask
 
+  real lock_drop_ns [4] = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};   // last reset or LINK_CTRL write of the link
+
   task automatic write_reg(input int target, input int index, input logic [31:0] value);
     u_mesh.cfg_write(target, index, value);
+    if (target < 4 && index == REG_LINK_CTRL) begin
+      lock_drop_ns[target] = $realtime;
+    end
   endtask
 
   task automatic expect_reg(input int target, input int index, input logic [31:0] expected, input string what);
@@ -598,6 +603,88 @@ module sandpoint_tb;
     end
   end
 
+  // TX WORD MONITORS
+  // Slots are the RESTART and CONTROL words of one session on a link, from its first word after PROBE.
+  localparam int SLOT_CONTROL = 0;
+  localparam int SLOT_RESTART = 1;
+  localparam int SLOT_FLAGGED = 2;
+  localparam int SLOTS_KEPT = 64;
+  localparam real MARK_LAG_NS = 40.0;        // reset or LINK_CTRL write to the searching mark on tx_data
+
+  int  slot_count [4] = '{0, 0, 0, 0};
+  int  slot_kinds [4][$];                    // the first SLOTS_KEPT of the session
+  real slot_ns [4][$];
+  int  slot_last [4];
+  real slot_last_ns [4];
+
+  function automatic void new_session(int link);
+    slot_count[link] = 0;
+    slot_kinds[link].delete();
+    slot_ns[link].delete();
+  endfunction
+
+  for (genvar link = 0; link < 4; link++) begin : g_tx_rules
+    bit  run_locked = 1'b0;                  // a locked training word since the run began
+    bit  training_last = 1'b0;
+    real locked_ns = 0.0;
+
+    always @(negedge tx_clk) begin
+      logic [159:0] word;
+      logic [3:0]   index;
+      bit           marked;
+      int           kind;
+      word = tx_data[link];
+      if (!core_rst_n || !tx_rst_n || !rx_rst_n[link]) begin
+        lock_drop_ns[link] = $realtime;
+      end
+      kind = -1;
+      if (!tx_rst_n) begin
+        training_last = 1'b0;
+        new_session(link);
+      end else if (is_training(word, index, marked)) begin
+        // The first locked word of a run shows the lock. A searching word after it needs a lock dropped since,
+        // which here only a reset or a LINK_CTRL write can do, as the far die keeps its lane skews.
+        if (!training_last) begin
+          run_locked = 1'b0;
+        end
+        if (marked) begin
+          run_locked = 1'b1;
+          locked_ns = $realtime;
+        end else if (run_locked && lock_drop_ns[link] < locked_ns - MARK_LAG_NS) begin
+          bench_error($sformatf("tx link %0d: training word marked searching after one marked locked at %0.1f ns, %s",
+                                link, locked_ns, "with no reset or LINK_CTRL write since"));
+          run_locked = 1'b0;
+        end
+        training_last = 1'b1;
+        new_session(link);
+      end else begin
+        training_last = 1'b0;
+        if (crc_good(word) && word[143:141] == KIND_PROBE) begin
+          new_session(link);
+        end else if (crc_good(word) && word[143:141] == KIND_CONTROL) begin
+          kind = SLOT_CONTROL;
+        end else if (crc_good(word) && word[143:141] == KIND_RESTART) begin
+          kind = word[140] ? SLOT_FLAGGED : SLOT_RESTART;
+        end
+      end
+
+      // Once our restart is complete, slots alternate RESTART and CONTROL until the link is synchronized
+      if (kind >= 0) begin
+        if (kind == SLOT_FLAGGED && slot_count[link] > 0 && slot_last[link] == SLOT_FLAGGED) begin
+          bench_error($sformatf("tx link %0d: flagged RESTART words in slots %0d and %0d in a row (%0.1f and %0.1f ns)",
+                                link, slot_count[link], slot_count[link] + 1, slot_last_ns[link], $realtime));
+        end
+        slot_count[link]++;
+        slot_last[link] = kind;
+        slot_last_ns[link] = $realtime;
+        if (slot_kinds[link].size() < SLOTS_KEPT) begin
+          slot_kinds[link].push_back(kind);
+          slot_ns[link].push_back($realtime);
+        end
+      end
+    end
+  end
+
   // REGISTER CHECKS
   task automatic check_link_status(int link, int state, string what);
     logic [31:0] value;
@@ -782,6 +869,7 @@ module sandpoint_tb;
       "reset_together": test_reset_together();
       "far_reset": test_far_reset();
       "restart": test_restart();
+      "restart_ack": test_restart_ack();
       "link_fail": test_link_fail();
       "link_ctrl": test_link_ctrl();
       "latency": test_latency();

@@ -943,6 +943,178 @@ task automatic test_restart();
     bench_error($sformatf("restart: %0d egress credits granted, %0d to grant and %0d flits held, for a buffer of %0d",
                           u_mesh.granted, u_mesh.to_grant, u_mesh.occupancy, u_mesh.capacity));
   end
+
+  // the slow links of the cases above would put the aimed slot several slots after the RESTART_ACK's release
+  watchdog_cycles += 26000;
+  disturb(4'hF);
+  for (int link = 0; link < 4; link++) begin
+    u_far.kill[link] = 1'b1;
+  end
+  cycles(400);
+  moderate_latencies();
+  for (int link = 0; link < 4; link++) begin
+    u_far.kill[link] = 1'b0;
+  end
+  recover(5000, "moderate latencies");
+  restart_ack_sweep();
+  drain(5000, "RESTART_ACK sweep");
+  check_counters("RESTART_ACK sweep");
+endtask
+
+// COMPLETING RESTART_ACK AGAINST A CONTROL SLOT
+// After each core reset the far die holds back its RESTART_ACKs, so every link comes up unsynchronized and sends
+// RESTART in each control slot, one every 36 cycles. The hold ends first on link 3, at a time aimed at the cycle
+// in which link 2 chooses the kind of an even slot, and that RESTART_ACK completes our restart. A RESTART chosen
+// in that cycle is followed by another, so its flag must come from the state it was chosen in. Links 0 to 2 get
+// their RESTART_ACKs three slots later, and the tx monitor checks that no two flagged RESTART words follow each
+// other. A first pass steps the release through one control interval. The far die launches on link 3's word
+// clock, so a step lands up to 3 cycles from its aim, and a second pass stays at the edge between slots chosen
+// before and after the RESTART_ACK.
+localparam int SLOT_CYCLES = 36;
+localparam int SWEEP_STEPS = 12;
+localparam int DWELL_STEPS = 12;
+
+typedef enum int {
+  ACK_EARLY,                                  // the aimed slot is a CONTROL word
+  ACK_LATE,                                   // an unflagged RESTART
+  ACK_SAME,                                   // a flagged RESTART
+  ACK_MISSED
+} ack_outcome_t;
+
+function automatic bit far_up_since(real since);
+  for (int link = 0; link < 4; link++) begin
+    if (u_far.state[link] != LINK_UP || u_far.up_since_ns[link] < since) begin
+      return 1'b0;
+    end
+  end
+  return 1'b1;
+endfunction
+
+task automatic restart_ack_step(real offset_cycles, output ack_outcome_t outcome);
+  int  waited;
+  int  base;
+  int  target;
+  int  slots_before [3];
+  real choice_ns;
+  real release_ns;
+  real pipe_ns;
+  disturb(4'hF);
+  u_far.hold_acks = 4'hF;
+  core_reset_mid_traffic(16);
+
+  // The far die's ends time out on the training words and come up again. From then on its CONTROL timeout is
+  // raised, so that it outlasts the RESTART words that the held RESTART_ACKs leave on every link.
+  waited = 0;
+  while (!far_up_since(u_far.dut_reset_ns) && waited < 3000) begin
+    cycles(1);
+    waited++;
+  end
+  u_far.ctrl_timeout = 1024;
+  while ((u_far.pending_acks[3] == 0 || slot_count[2] < 2) && waited < 3000) begin
+    cycles(1);
+    waited++;
+  end
+  outcome = ACK_MISSED;
+  if (u_far.pending_acks[3] == 0 || slot_count[2] < 2) begin
+    bench_error($sformatf("RESTART_ACK sweep: link 2 sent %0d slots and link 3 owes %0d RESTART_ACKs %0d cycles %s",
+                          slot_count[2], u_far.pending_acks[3], waited, "after the core reset"));
+  end else begin
+    // A slot's word reaches the pins 3 core and about 3.5 tx cycles after its kind is chosen, and is sampled
+    // half a tx cycle later. The RESTART_ACK reaches rxc half an rx cycle after its launch, which waits for the
+    // next word of link 3, then through the pipe, the lane skew, 4 rx cycles and about 4 core cycles.
+    base = slot_count[2] - slot_count[2] % 2;
+    choice_ns = slot_ns[2][base - 1] - 3.0 * core_ns - 4.0 * tx_ns;
+    pipe_ns = rx_ns(3) + (u_far.latency_out[3] + u_far.largest_skew(3) + 4) * rx_ns(3) + 4.0 * core_ns;
+    target = base + 2;
+    release_ns = choice_ns + 2 * SLOT_CYCLES * core_ns - pipe_ns + offset_cycles * core_ns;
+    while (release_ns < $realtime + 2.0 * core_ns) begin
+      target += 2;
+      release_ns += 2 * SLOT_CYCLES * core_ns;
+    end
+    #(release_ns - $realtime);
+    u_far.hold_acks[3] = 1'b0;
+    for (int link = 0; link < 3; link++) begin
+      slots_before[link] = slot_count[link];
+    end
+    waited = 0;
+    while ((slot_count[0] < slots_before[0] + 3 || slot_count[1] < slots_before[1] + 3 ||
+            slot_count[2] < slots_before[2] + 3 || slot_count[2] < target) && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (slot_count[2] < target || target > slot_kinds[2].size()) begin
+      bench_error($sformatf("RESTART_ACK sweep: link 2 sent %0d slots, slot %0d aimed at", slot_count[2], target));
+    end else begin
+      case (slot_kinds[2][target - 1])
+        SLOT_CONTROL: outcome = ACK_EARLY;
+        SLOT_RESTART: outcome = ACK_LATE;
+        default: outcome = ACK_SAME;
+      endcase
+    end
+  end
+  u_far.hold_acks = 4'h0;
+  u_far.ctrl_timeout = 256;
+  recover(5000, $sformatf("RESTART_ACK sweep at %0.1f cycles", offset_cycles));
+endtask
+
+task automatic restart_ack_sweep();
+  ack_outcome_t outcome;
+  real          offset;
+  real          edge_offset;
+  bit           edge_found;
+  int           counts [2][4];
+  bit           was_early;
+  set_traffic(1000, 1000);
+  for (int pass = 0; pass < 2; pass++) begin
+    for (int kind = 0; kind < 4; kind++) begin
+      counts[pass][kind] = 0;
+    end
+  end
+
+  // one control interval in steps of 3 cycles
+  was_early = 1'b0;
+  edge_found = 1'b0;
+  edge_offset = 0.0;
+  for (int step = 0; step < SWEEP_STEPS; step++) begin
+    offset = -18.0 + 3.0 * step;
+    restart_ack_step(offset, outcome);
+    counts[0][int'(outcome)]++;
+    if (outcome == ACK_EARLY) begin
+      was_early = 1'b1;
+    end else if (outcome != ACK_MISSED && was_early && !edge_found) begin
+      edge_found = 1'b1;
+      edge_offset = outcome == ACK_SAME ? offset : offset - 1.5;
+    end
+  end
+
+  // at the edge, one cycle later after each early RESTART_ACK and one earlier after each late one
+  offset = edge_offset;
+  for (int step = 0; step < DWELL_STEPS; step++) begin
+    restart_ack_step(offset, outcome);
+    counts[1][int'(outcome)]++;
+    if (outcome == ACK_EARLY) begin
+      offset += 1.0;
+    end else if (outcome == ACK_LATE) begin
+      offset -= 1.0;
+    end
+  end
+
+  $display("NOTE RESTART_ACK sweep: early %0d, late %0d, same cycle %0d on link 2; at the edge %0d, %0d and %0d",
+           counts[0][ACK_EARLY], counts[0][ACK_LATE], counts[0][ACK_SAME], counts[1][ACK_EARLY],
+           counts[1][ACK_LATE], counts[1][ACK_SAME]);
+  if (!edge_found || counts[1][ACK_EARLY] == 0 || counts[1][ACK_LATE] + counts[1][ACK_SAME] == 0) begin
+    bench_error("RESTART_ACK sweep: link 2's slots were not seen chosen both before and after the RESTART_ACK");
+  end
+endtask
+
+task automatic test_restart_ack();
+  watchdog_cycles = 24000;
+  set_skews();
+  moderate_latencies();
+  start_up();
+  restart_ack_sweep();
+  drain(5000, "RESTART_ACK sweep");
+  check_counters("RESTART_ACK sweep");
 endtask
 
 // STALE WORDS AFTER OUR RESTART

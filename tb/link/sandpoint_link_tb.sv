@@ -14,6 +14,7 @@ module sandpoint_link_tb;
   localparam realtime RESET_CLEAR = 20.0;
   localparam realtime FLAG_LATENCY = 150.0;    // good PROBE sent to flagged PROBE seen
   localparam realtime MARK_LATENCY = 25.0;     // deskew lock or loss of lock to the mark on tx_data
+  localparam realtime MARK_DROP_LAG = 60.0;    // reset, LINK_CTRL write or lane skew change to the searching mark
   localparam realtime FAR_PROBE_TIMEOUT = 400.0;
   localparam realtime FAR_CTRL_TIMEOUT = 300.0;
 
@@ -359,6 +360,7 @@ module sandpoint_link_tb;
   realtime dut_plain_probe_time = -1.0e9;    // last PROBE with its flag clear
   realtime dut_locked_word_time = -1.0e9;    // last training word with the locked mark
   realtime dut_searching_word_time = -1.0e9;
+  bit      tx_run_locked = 1'b0;      // a training word of the current run was marked locked
   bit      tx_prev_probe = 1'b0;
   realtime status_locked_time = -1.0;        // LINK_STATUS has shown TRAIN and locked since then
   realtime rx_resume_time = -1.0e9;
@@ -1168,6 +1170,13 @@ module sandpoint_link_tb;
            now - rx_resume_time > MARK_LATENCY;
   endfunction
 
+  // The lock drops only on entry to DOWN, at an rx reset and on misaligned training words while searching. Within
+  // one run of training words the first two follow a reset or a LINK_CTRL write, and the last a change of lane
+  // skew at the far end.
+  function automatic bit lock_drop_since(input realtime since);
+    return disturbed_since(since) || link_ctrl_time >= since || skew_time >= since || !shadow[0][0];
+  endfunction
+
   // Leaving TRAIN needs the partition's own lock and, since TRAIN began, a locked training word or a good
   // PROBE word. TRAIN begins 64 cycles after DOWN, which began no earlier than the run of training words.
   function automatic void check_train_exit(input realtime now);
@@ -1236,6 +1245,7 @@ module sandpoint_link_tb;
         // DOWN began with the tx reset when the run follows it
         dut_down_time = tx_prev_quiet ? tx_reset_time : now;
         dut_run_time = now;
+        tx_run_locked = 1'b0;
       end
 
       // marks
@@ -1243,6 +1253,7 @@ module sandpoint_link_tb;
         fail($sformatf("tx training word with %0d of %0d lanes marked locked: 0x%040h", locked, LANES, word));
       end else if (locked == LANES) begin
         dut_locked_word_time = now;
+        tx_run_locked = 1'b1;
         if (!shadow[0][0] && !enable_clear_in_down && now - enable_clear_time > MARK_LATENCY + 10.0) begin
           fail("tx training word marked locked while LINK_CTRL.enable is 0");
         end
@@ -1257,6 +1268,12 @@ module sandpoint_link_tb;
           fail($sformatf("tx training word marked searching %0.1f ns after LINK_STATUS showed the deskew locked in TRAIN",
                          now - status_locked_time));
           status_locked_time = -1.0;
+        end
+        // the first locked mark of a run shows the lock, which stands until something drops it
+        if (tx_run_locked && !lock_drop_since(dut_locked_word_time - MARK_DROP_LAG)) begin
+          fail($sformatf("tx training word marked searching after one marked locked at %0.3f ns in the same run, with no reset, LINK_CTRL write or lane skew change since",
+                         dut_locked_word_time));
+          tx_run_locked = 1'b0;
         end
       end
 
