@@ -680,3 +680,15 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
      - 54,237
      - 8,392
      - make_signoff.rst
+   * - L18
+     - partition, in make signoff S12
+     - 22f99ed
+     - GDS; SIGNOFF FAIL on record alone (excepted endpoints 5,920 to 5,931), since renewed
+     - +19.8 (func SS)
+     - 0
+     - +0.4 (shift FF)
+     - 0
+     - 0 (router)
+     - 22,814
+     - 3,622
+     - make_signoff.rst
