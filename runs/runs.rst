@@ -683,7 +683,7 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
    * - L18
      - partition, in make signoff S12
      - 22f99ed
-     - GDS; SIGNOFF FAIL on record alone (excepted endpoints 5,920 to 5,931), since renewed
+     - GDS; SIGNOFF PASS (28 passed) at 9eca749, after a first sign-off that failed record alone (excepted endpoints 5,920 to 5,931)
      - +19.8 (func SS)
      - 0
      - +0.4 (shift FF)
