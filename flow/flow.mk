@@ -133,10 +133,12 @@ bumps: top-floorplan
 	openroad -python -exit scripts/bump_sources.py --shift $(TOP_RESULTS)/2_floorplan.odb signoff/sandpoint.power_shifted.toml
 
 # The hold ECO (flow/sandpoint/eco.tcl) edits a copy of the routed top in a folder of its own, in three
-# sessions: the first extracts the routed top, the second places the delay cells and plans their nets, the
-# third routes those nets around the other wires and extracts again. The flow's final report and GDS steps then finish it there. ECO_SPEF_SLOW and
-# ECO_SPEF_FAST may name sign-off's extraction of the routed top; without them the stage extracts it.
-# It runs again only when the routed top is newer than its GDS. make signoff signs off its result.
+# sessions: the first extracts the routed top, the second places the delay cells and plans their nets, the third
+# routes those nets around the other wires and extracts again. A route step that stops on a pin without an
+# access point names its net in 7_eco_restart and runs again, up to six times. The flow's final report and GDS
+# steps then finish it there. ECO_SPEF_SLOW and ECO_SPEF_FAST may name sign-off's extraction of the routed top;
+# without them the stage extracts it. It runs again only when the routed top is newer than its GDS. make signoff
+# signs off its result.
 ECO_CALL = $(ECO_FLOW) ECO_SOURCE=$(TOP_RESULTS) RUN_SCRIPT=flow/sandpoint/eco.tcl
 top-eco: top-final
 	if [ -s $(ECO_RESULTS)/6_final.gds ] && [ $(ECO_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.odb ]; then \
@@ -145,7 +147,12 @@ top-eco: top-final
 	    rm -rf build/flow/sandpoint_eco; \
 	    $(ECO_CALL) ECO_STEP=extract RUN_LOG_NAME_STEM=7_eco_extract run; \
 	    $(ECO_CALL) ECO_STEP=edit RUN_LOG_NAME_STEM=7_eco_edit run; \
-	    $(ECO_CALL) ECO_STEP=route RUN_LOG_NAME_STEM=7_eco_route run; \
+	    attempt=1; \
+	    until $(ECO_CALL) ECO_STEP=route RUN_LOG_NAME_STEM=7_eco_route_$$attempt run; do \
+	        [ -s $(ECO_RESULTS)/7_eco_restart ] && [ $$attempt -lt 6 ] || exit 1; \
+	        rm $(ECO_RESULTS)/7_eco_restart; \
+	        attempt=$$((attempt + 1)); \
+	    done; \
 	    $(ECO_FLOW) do-6_report do-gds; \
 	fi
 	test -s $(ECO_RESULTS)/6_final.odb

@@ -543,7 +543,26 @@ close $file
 # The router also rewrites untouched neighbours of the new wires and can move one (a clock net in run E10),
 # which the check below stops on. Clock nets held as special wires crashed it or came back changed (runs E11
 # and E12). It can also stop on a pin without an access point (DRT-1231) on a net that was not touched. That
-# net loses its wires too, and the router runs again.
+# net is listed in 7_eco_no_access.txt and the step ends, to run again in a new session in which the listed
+# nets lose their wires before routing. Routing again in the session that stopped left 1,701 violations
+# that no later iteration changed (run T24).
+set no_access_file $results/7_eco_no_access.txt
+if {[file exists $no_access_file]} {
+    set file [open $no_access_file]
+    while {[gets $file name] >= 0} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 965 "ECO: net $name of $no_access_file not found."
+        }
+        dict set rerouted $name 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        utl::info FLW 959 "ECO: wires of $name removed, its pin had no access point."
+    }
+    close $file
+}
+
 set droute_args {}
 append_env_var droute_args dbProcessNode -db_process_node 1
 append_env_var droute_args OR_SEED -or_seed 1
@@ -554,26 +573,32 @@ append_env_var droute_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var droute_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 lappend droute_args -verbose 1
 set route_start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt {*}$droute_args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {$attempt > 6 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt {*}$droute_args} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
         error $message
     }
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
         error $message
     }
-    set net [$iterm getNet]
-    utl::warn FLW 959 "ECO: no access point at $pin_name, wires of [$net getName] removed."
-    dict set rerouted [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+    set file [open $no_access_file a]
+    puts $file [[$iterm getNet] getName]
+    close $file
+    set file [open $results/7_eco_restart w]
+    puts $file $pin_name
+    close $file
+    utl::error FLW 976 "ECO: no access point at $pin_name; the route step runs again without the wires of [[$iterm getNet] getName]."
+}
+
+# Violations left after the router's last iteration fail the stage here, not at sign-off.
+set file [open $::env(REPORTS_DIR)/7_eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+if {$violations > 0} {
+    utl::error FLW 977 "ECO: $violations routing violations left ($::env(REPORTS_DIR)/7_eco_drc.rpt)."
 }
 utl::info FLW 960 "ECO: detailed routing took [expr {[clock seconds] - $route_start}] s."
 
