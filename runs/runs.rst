@@ -692,3 +692,27 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
      - 22,814
      - 3,622
      - make_signoff.rst
+   * - T24
+     - top, in make signoff S12 (stopped after its ECO)
+     - 22f99ed
+     - routed with 0 violations; the ECO's route step ended at 1,701 violations and S12 was stopped
+     - -47.1 (own extraction, before the ECO)
+     - -4,152.9
+     - -2.3 (FF, own extraction, before the ECO)
+     - 0
+     - 0 (router, before the ECO); 1,701 after it
+     - not read
+     - not read
+     - make_signoff.rst
+   * - E19
+     - top, T24's ECO routed again in a new session (1f4a88e)
+     - 22f99ed
+     - GDS; sign-off running when this row was written
+     - 0.0 (own extraction)
+     - 0
+     - -15.9 (FF, own extraction)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - top_eco.rst

@@ -459,7 +459,7 @@ placement legal) and then in S10's ECO, where they made the scan input path to
 ``u_inflight.g_slot[1].word_q[95]/SI`` 79 ps worse (runs/make_signoff.rst, S10). They are taken out in 12741ca.
 
 Run E18: the scan inputs' bound, the slew buffer's size and a second hold search
--------------------------------------------------------------------------------
+--------------------------------------------------------------------------------
 
 Sign-off of S10's top after its ECO left three classes (runs/make_signoff.rst, S10), each with one cause:
 
@@ -543,3 +543,39 @@ Commit 39345c3 then gives the second search a target of 30 ps on paths through a
 edits touched, unless their endpoint already has delay cells. Its edit step alone on the same top (E18b) found
 427 such nets and 254 endpoints in the second search, 870 new cells and 1,303 nets to route again, and the
 output net of ``u_bank3.arrival_word[8]``'s inverter among the touched ones. It was not routed here.
+
+Run E19: the route step again in a new session
+----------------------------------------------
+
+T24's ECO (make signoff S12) edited the routed top as E18 did and then stopped routing on a pin without an access
+point. Routed again in that session, it ended at 1,701 violations that the router no longer touched
+(runs/make_signoff.rst, S12). E19 took T24's edit database (``7_eco_edit.odb``, the same 556 nets to route)
+and ran the route step of commit 1f4a88e in a new session, which removes the wires of the listed net
+(``net12684``, the scan enable net of ``u_ingress.g_data_entry[1].flit_q[16]``) before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - route step
+     - violations after the first pass
+     - violations at the end
+     - time
+   * - T24, again in the session that stopped
+     - 3,569
+     - 1,701 (from the fifth iteration on)
+     - 2,596 s
+   * - E19, new session
+     - 1,868
+     - 0
+     - 1,569 s
+
+28 untouched nets changed shape, two of them clock leaves (``clknet_leaf_256_clk_regs``,
+``clknet_leaf_287_clk_regs``), under the stage's 1% limit. Its own extraction afterwards::
+
+    [INFO FLW-0950] ECO after, slow: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 19.4 ps, TNS 0.0 ps.
+    [INFO FLW-0950] ECO after, fast: setup WNS 115.8 ps, TNS 0.0 ps, hold WNS -15.9 ps, TNS -23.7 ps.
+
+So hold at FF is missed again after the routing, by 15.9 ps, which the ECO's one round leaves; a second round
+after its own extraction is still not scripted. The new check that fails the stage on a reported violation
+counts the lines ``violation type:`` of the router's report; run on T24's report from the stopped session it
+counts 1,701 (the stage would have failed there), and on E19's 0.
