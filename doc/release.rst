@@ -45,16 +45,18 @@ neither can be the release run.
      - ``SIGNOFF PASS sandpoint_link: 28 passed``
    * - ``sandpoint``
      - T24 (ECO routed again as E19)
-     - not read when this was written
+     - no verdict read: by 08:30 ``slack`` failed (hold at FF -15.9 ps, 2 endpoints) and ``clocks`` only on
+       its stale pending row, every other check read passed, ``faults`` and ``record`` still running
 
 Open items
 ----------
 
 Each is a row of signoff/pending or a project check; the README's open items give the figures and causes.
 
-- ``slack``: E19's own extraction after the ECO misses hold at FF by 15.9 ps; the ECO runs one round.
-- ``clocks``: port skew at the fabric port registers, missed on T23 (62.3 ps against 47.05), depends on the
-  routing of the core_clk trunk nets.
+- ``slack``: E19 misses hold at FF by 15.9 ps at sign-off; a second ECO round (E20) meets it on its own
+  extraction and is not signed off.
+- port skew (sign-off ``clocks``): met on E19, missed on T23 (62.3 ps against 47.05); it depends on the routing
+  of the core_clk trunk nets.
 - ``record``: the top's rows of runs/signoff.csv are T23's until E19's sign-off is read.
 - ``clock-report``: flat core_clk insertion and skew (T23: 475.4 to 738.3 ps, 200.1 ps at SS), missed by three
   attempts at the tree structure.

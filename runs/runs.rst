@@ -707,7 +707,7 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
    * - E19
      - top, T24's ECO routed again in a new session (1f4a88e)
      - 22f99ed
-     - GDS; sign-off running when this row was written
+     - GDS; sign-off by 08:30: slack fails on hold at FF (2 endpoints), clocks met, every other check read passes
      - 0.0 (own extraction)
      - 0
      - -15.9 (FF, own extraction)

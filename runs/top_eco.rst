@@ -579,3 +579,39 @@ So hold at FF is missed again after the routing, by 15.9 ps, which the ECO's one
 after its own extraction is still not scripted. The new check that fails the stage on a reported violation
 counts the lines ``violation type:`` of the router's report; run on T24's report from the stopped session it
 counts 1,701 (the stage would have failed there), and on E19's 0.
+
+Run E20: a second round on E19
+------------------------------
+
+The ECO stage takes an earlier round's folder as its source (``ECO_SOURCE``), so E20 ran its three steps by hand
+at commit 1f4a88e on E19's result, with sign-off's extraction of E19 (``ECO_SPEF_SLOW``, ``ECO_SPEF_FAST``) and 4
+threads. Its reading before the edits equals E19's own extraction and sign-off's slack check::
+
+    [INFO FLW-0950] ECO before, fast: setup WNS 115.8 ps, TNS 0.0 ps, hold WNS -15.9 ps, TNS -23.7 ps.
+    [INFO FLW-0954] ECO: 41 endpoints under their hold target, 0 more on PHY port or clock nets left alone.
+    [INFO FLW-0955] ECO: 40 cells so far, 38 endpoints covered, 3 short of the target.
+    [INFO FLW-0970] ECO: 2 nets over 288.0 ps of slew, 2 buffers.
+    [INFO FLW-0958] ECO: wires of 82 nets removed for routing.
+    [INFO FLW-0961] ECO: 82 nets routed again; of the 56209 others, 3 changed shape, 0 of them among the 3554 clock nets.
+    [INFO FLW-0950] ECO after, slow: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 19.6 ps, TNS 0.0 ps.
+    [INFO FLW-0950] ECO after, fast: setup WNS 115.8 ps, TNS 0.0 ps, hold WNS 7.0 ps, TNS 0.0 ps.
+
+The router ended at 0 violations in 2,532 s at 4 threads beside E19's sign-off and the CI run. The worst hold
+path of E19 (``u_bank3.arrival_word[22]`` to ``u_bank3.arrival_word[54]/SI``, a scan hop between two branches
+of the gated bank 3 arrival clock) is met. E20 has its GDS steps and sign-off still to run; the second round
+is not yet a step of ``make top-eco``.
+
+E19's sign-off (``signoff run signoff/sandpoint.toml -j 12``, started at 07:00 from commit 1f4a88e on S12's
+partition sign-off and E19's layout; its checkout was moved to 9dfd71d, which adds pending rows, during the run)
+had read by 08:30::
+
+    FAIL  slack        34 of 36 items passed, 246 s
+            fail hold/func/FF: -0.015852 ns (at least 0), u_bank3.arrival_word[22]$_DFF_P_/QN to u_bank3.arrival_word[54]$_DFF_P_/SI; 2 of 22186 endpoints miss, by 0.0237 ns in all
+            fail hold/shift/FF: -0.015852 ns (at least 0), u_bank3.arrival_word[22]$_DFF_P_/QN to u_bank3.arrival_word[54]$_DFF_P_/SI; 1 of 12681 endpoints miss, by 0.01585 ns in all
+    FAIL  clocks       10 of 11 items passed, 4289 s
+            fail pending/*: nothing fails under the pending row sandpoint:clocks: remove the row
+
+Port skew and clock-pin slew are met, and the stale row is removed. Every other check read passed (lock, size,
+placement, structure, grid, design, crossings, equiv, parasitics, electrical, corners, LVS, DRC, bench, macros,
+coverage, power, routing, gatesim, IR, mutants, constrained, exceptions, SDC, RTL, levels, goals); ``faults`` and
+``record`` had not ended when this was written, so E19 has no verdict here.

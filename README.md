@@ -26,8 +26,14 @@ before the top's sign-off; that commit adds bench checks and changes no file tha
   access point and, routed again in the same session, ended at 1,701 violations, so S12 was stopped before the
   top's sign-off. Run E19 routed the same ECO edits again in a new session with 0 violations (commit 1f4a88e
   makes that the ECO stage's rule). E19's own extraction reads setup met at SS and FF and hold +19.4 ps at SS
-  but -15.9 ps at FF. Sign-off of E19 (from commit 1f4a88e, on S12's partition and E19's layout) was
-  running when this was written.
+  but -15.9 ps at FF. Sign-off of E19 (started from commit 1f4a88e, its checkout moved to 9dfd71d, which
+  adds pending rows, on S12's partition and E19's layout) had read by 08:30: `slack` fails on hold at FF alone
+  (-15.9 ps on 2 endpoints in func, 1 in shift, a scan hop in bank 3), `clocks` meets all its items, port skew
+  among them, and fails only on its stale pending row (since removed), and lock, size, placement, structure,
+  grid, design, crossings, equiv, parasitics, electrical, corners, LVS, DRC, bench, macros, coverage, power,
+  routing, gatesim, IR, mutants, constrained, exceptions, SDC, RTL, levels and goals pass. `faults` and
+  `record` were still running. A second ECO round on E19 (E20, runs/top_eco.rst) routed with 0 violations and
+  reads hold +7.0 ps at FF on its own extraction; it has its GDS and is not signed off.
 
 doc/release.rst says what a release 1.0 would contain and what stands between it and this run.
 
@@ -68,11 +74,11 @@ typical-only timing views and are estimates (sign-off notes it on each).
 | top global route | no overflow | 0 overflow, 902.0 mm; the repair after it ended with setup met and hold at its 10 ps margin on estimates | T24 flow log (S12) |
 | top routed | DRC and LVS clean | 775.7 mm of wire, 658,971 vias, 0 router violations before the ECO; after the ECO (E19) 0 router violations; DRC, LVS, routing and grid were last read in S11 (T23: pass) | T24, E19; S11 |
 | top setup, SS / TT / FF | met | E19, the ECO's own extraction: worst slack 0.0 ps at SS, +115.8 ps at FF. S11 (T23, sign-off): func +15.4 / +81.7 / +135.3 ps, shift met | E19; S11 |
-| top hold, SS / TT / FF | met | E19, the ECO's own extraction: +19.4 ps at SS, -15.9 ps at FF. S11 (T23, sign-off): func +21.7 / +12.7 / +3.8 ps, shift +21.7 / +12.7 / +6.9 ps | E19; S11 |
+| top hold, SS / TT / FF | met | E19, sign-off: -15.9 ps at FF on 2 endpoints (func) and 1 (shift), as the ECO's own extraction (+19.4 ps at SS); E20, own extraction: +19.6 ps at SS, +7.0 ps at FF. S11 (T23, sign-off): func +21.7 / +12.7 / +3.8 ps, shift +21.7 / +12.7 / +6.9 ps | E19; S11 |
 | flat timing, func and shift | as the views' | T23: func setup -7.1 ps SS on one chain hand-off bounded at 850 ps (then a lockup latch borrowing to 0.0 ps, and +3.6), hold +9.0 / +6.8 ps; shift met | `make flat-timing` at a24821c on S11's folders |
 | clock insertion and skew, flat, SS / FF | core and tx within 600 ps of the top pin, skew 100; rx within 350 of the partition pin, skew 80 | T23: core_clk 475.4 to 738.3 ps, skew 200.1 (FF 281.6 to 446.4, 129.1), missed; tx_clk 261.3 to 394.5, skew 93.8 (FF 79.6), met; rx met | `make clock-report` at a24821c on S11's folders |
 | clock-pin slew at TT | 60 ps | top met on T22, E18 and T23; partition 37.9 ps | S10, E18, S11; L18 |
-| port skew (fabric port registers) | sign-off's bound, 47.05 ps | T23: 62.3 ps at SS on 81 of 263, missed (T22 and E18 met it) | S11 |
+| port skew (fabric port registers) | sign-off's bound, 47.05 ps | E19: met at SS, TT and FF (sign-off `clocks`); T23: 62.3 ps at SS on 81 of 263, missed | E19; S11 |
 | Gray buses, routed | 850 ps per bit, 150 ps spread | all 16 pass: worst bit 221.8 ps, spread 25.4 ps (SS) | `make gray-report` in S11 |
 | static IR drop | 0.5% partition, 2.5% top | partition 0.108%; top at three bump phases, worst rail: 1.67% as modelled, 1.64% with the rails swapped, 1.60% with the rows shifted half a pitch | L18, T23 and `make ir-phases` in S11 |
 | power (workload) | for the record | partition 6.99 mW; top 112.2 mW with each partition at its run's figure (estimate) | L18, T23 (S11) |
@@ -139,7 +145,9 @@ Each of these is open. None has been hidden by a waiver.
 - **Top sign-off in S12.** T24's ECO routing ended at 1,701 violations in the session that had stopped on a pin
   without an access point; commit 1f4a88e restarts the route step in a new session instead and fails the stage
   on any violation left, and E19, that step on T24's edits, routed with 0 violations. E19's own extraction
-  misses hold at FF by 15.9 ps (TNS -23.7 ps) after the routing, which the ECO's single round leaves. The
+  misses hold at FF by 15.9 ps (TNS -23.7 ps) after the routing, which the ECO's single round leaves, and
+  sign-off reads the same. A second round (E20, by hand) meets it on its own extraction; it is not yet a step
+  of `make top-eco`. The
   top's rows of runs/signoff.csv are still T23's, so E19's `record` check compares with those.
 - **Top clock tree.** Flat core_clk insertion is over 600 ps and its skew over 100 ps (T23: 475.4 to 738.3 ps,
   200.1 ps of skew at SS) because the tree builder delays every top register by about 200 ps to meet the
@@ -151,8 +159,8 @@ Each of these is open. None has been hidden by a waiver.
   placed beside it by the clock script, is not yet in the flow. The rx clocks meet their targets.
 - **Port skew.** Sign-off bounds the fabric port registers' clock arrivals to 47.05 ps of their mean. The
   clock wires are routed with the signal nets, so the bound is met or missed by the routing of a few trunk nets:
-  met on T22 and E18, missed on T23 (62.3 ps, one trunk net routed at 29.2 fF against 14.8 fF). E19's
-  sign-off will read it again.
+  met on T22, E18 and E19, missed on T23 (62.3 ps, one trunk net routed at 29.2 fF against 14.8 fF). Nothing
+  keeps the trunk wires from moving, so a later routing can miss it again.
 - **ECO stage.** `flow/sandpoint/eco.tcl` extracts in a session of its own, swaps LVT cells to SLVT on every
   path under 25 ps of setup (same layout, no new wires), inserts delay cells at the hold endpoints that have
   setup room, buffers nets near the slew limit (sized by their load) and long wires on paths still failing,
