@@ -22,18 +22,18 @@ endef
 
 LINK_FLOW = $(call orfs_call,sandpoint_link,sandpoint_link)
 TOP_FLOW  = $(call orfs_call,sandpoint,sandpoint)
-ECO_FLOW  = $(call orfs_call,sandpoint,sandpoint_eco)
 
 FLOOR_CHECK  = openroad -exit -no_init scripts/check_floorplan.tcl
 
 LINK_RESULTS = build/flow/sandpoint_link/results
 TOP_RESULTS  = build/flow/sandpoint/results
 ECO_RESULTS  = build/flow/sandpoint_eco/results
-# The top that is signed off and handed off: the routed top after the hold ECO
-TOP_SIGNED   = $(ECO_RESULTS)
+ECO2_RESULTS = build/flow/sandpoint_eco2/results
+# The top that is signed off and handed off: the routed top after the second ECO round
+TOP_SIGNED   = $(ECO2_RESULTS)
 
 .PHONY: link-synth link-floorplan link-place link-gp link-cts link-route link-final link-abstract link-eco link-check link-clean
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-check top-clean bumps
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco1 top-eco top-check top-clean bumps
 .PHONY: ci-flow flow-times link-open top-open
 
 # PARTITION
@@ -136,34 +136,42 @@ bumps: top-floorplan
 # sessions: the first extracts the routed top, the second places the delay cells and plans their nets, the third
 # routes those nets around the other wires and extracts again. A route step that stops on a pin without an
 # access point names its net in 7_eco_restart and runs again, up to six times. The flow's final report and GDS
-# steps then finish it there. ECO_SPEF_SLOW and ECO_SPEF_FAST may name sign-off's extraction of the routed top;
-# without them the stage extracts it. It runs again only when the routed top is newer than its GDS. make signoff
-# signs off its result.
-ECO_CALL = $(ECO_FLOW) ECO_SOURCE=$(TOP_RESULTS) RUN_SCRIPT=flow/sandpoint/eco.tcl
-top-eco: top-final
-	if [ -s $(ECO_RESULTS)/6_final.gds ] && [ $(ECO_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.odb ]; then \
-	    echo "top-eco: $(ECO_RESULTS)/6_final.gds is newer than the routed top"; \
-	else \
-	    rm -rf build/flow/sandpoint_eco; \
-	    $(ECO_CALL) ECO_STEP=extract RUN_LOG_NAME_STEM=7_eco_extract run; \
-	    $(ECO_CALL) ECO_STEP=edit RUN_LOG_NAME_STEM=7_eco_edit run; \
-	    attempt=1; \
-	    until $(ECO_CALL) ECO_STEP=route RUN_LOG_NAME_STEM=7_eco_route_$$attempt run; do \
-	        [ -s $(ECO_RESULTS)/7_eco_restart ] && [ $$attempt -lt 6 ] || exit 1; \
-	        rm $(ECO_RESULTS)/7_eco_restart; \
-	        attempt=$$((attempt + 1)); \
-	    done; \
-	    $(ECO_FLOW) do-6_report do-gds; \
-	fi
-	test -s $(ECO_RESULTS)/6_final.odb
-	test -s $(ECO_RESULTS)/6_final.gds
+# steps then finish it there. A round runs again only when its source is newer than its GDS.
+# $(1) the round's folder under build/flow, $(2) the folder of its source's results
+define eco_round
+if [ -s build/flow/$(1)/results/6_final.gds ] && [ build/flow/$(1)/results/6_final.gds -nt $(2)/6_final.odb ]; then \
+    echo "top-eco: build/flow/$(1)/results/6_final.gds is newer than $(2)/6_final.odb"; \
+else \
+    rm -rf build/flow/$(1); \
+    $(call orfs_call,sandpoint,$(1)) ECO_SOURCE=$(2) RUN_SCRIPT=flow/sandpoint/eco.tcl ECO_STEP=extract RUN_LOG_NAME_STEM=7_eco_extract run || exit 1; \
+    $(call orfs_call,sandpoint,$(1)) ECO_SOURCE=$(2) RUN_SCRIPT=flow/sandpoint/eco.tcl ECO_STEP=edit RUN_LOG_NAME_STEM=7_eco_edit run || exit 1; \
+    attempt=1; \
+    until $(call orfs_call,sandpoint,$(1)) ECO_SOURCE=$(2) RUN_SCRIPT=flow/sandpoint/eco.tcl ECO_STEP=route RUN_LOG_NAME_STEM=7_eco_route_$$attempt run; do \
+        [ -s build/flow/$(1)/results/7_eco_restart ] && [ $$attempt -lt 6 ] || exit 1; \
+        rm build/flow/$(1)/results/7_eco_restart; \
+        attempt=$$((attempt + 1)); \
+    done; \
+    $(call orfs_call,sandpoint,$(1)) do-6_report do-gds || exit 1; \
+fi; \
+test -s build/flow/$(1)/results/6_final.odb && test -s build/flow/$(1)/results/6_final.gds
+endef
+
+# Two rounds. The first swaps cells on slow paths to SLVT and pads the hold endpoints of the routed top. The
+# second pads what the first round's own routing left under the hold target: on S12's top the first round
+# ended at -15.9 ps of hold at FF on sign-off's extraction (run E19), and a second round on that database
+# met hold at +7.0 ps with 40 delay cells (run E20).
+top-eco1: top-final
+	$(call eco_round,sandpoint_eco,$(TOP_RESULTS))
+
+top-eco: top-eco1
+	$(call eco_round,sandpoint_eco2,$(ECO_RESULTS))
 
 top-check: top-place
 	$(TOP_FLOW) open_3_place.odb < flow/common/check_flow.tcl
 	CHECK_LEVEL=sandpoint CHECK_ODB=$(TOP_RESULTS)/3_place.odb $(FLOOR_CHECK)
 
 top-clean:
-	rm -rf build/flow/sandpoint build/flow/sandpoint_eco
+	rm -rf build/flow/sandpoint build/flow/sandpoint_eco build/flow/sandpoint_eco2
 
 # CI
 # The partition through placement, then the flow's own checks and the floorplan and scan targets.

@@ -6,8 +6,8 @@ feed = "power"                 # -D feed=power_swapped or power_shifted: the bum
 
 [files]
 synth = "build/flow/sandpoint/results/1_2_yosys.v"
-odb = "build/flow/sandpoint_eco/results/6_final.odb"
-gds = "build/flow/sandpoint_eco/results/6_final.gds"
+odb = "build/flow/sandpoint_eco2/results/6_final.odb"
+gds = "build/flow/sandpoint_eco2/results/6_final.gds"
 
 [[mode]]
 name = "func"

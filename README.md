@@ -114,7 +114,7 @@ Commands
 | `make scan-shift-link`, `make scan-shift-top`, `make xreset` | scan shift through every chain, the four-state reset simulation |
 | `make gray-report`, `make clock-report`, `make flat-timing`, `make floorplan-figures` | the project's own layout reports, from the sign-off runs' folders |
 | `make handoff` | both levels' GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF at SS and FF and the constraints of both modes into build/handoff, and each of the top's Liberty views compared with the routed top's port timing |
-| `make top-eco` | the hold ECO on the routed top (`flow/sandpoint/eco.tcl`), in build/flow/sandpoint_eco, whose result is the top that is signed off and handed off |
+| `make top-eco` | the hold ECO on the routed top (`flow/sandpoint/eco.tcl`) in two rounds, in build/flow/sandpoint_eco and build/flow/sandpoint_eco2; the second round's result is the top that is signed off and handed off |
 | `make pictures` | the layout pictures in runs/img from the routed databases (`PICTURE_STAGE=3_place` for placement) |
 | `make model` | the two Murphi protocol models with rumur (outside CI) |
 | `make bumps` | the top's supply feed points for sign-off at three bump phases (signoff/sandpoint.power.toml, `power_swapped`, `power_shifted`) |
