@@ -27,12 +27,11 @@ Contents
 The candidate run
 -----------------
 
-Make signoff S12 built both levels from a clean clone of commit 22f99ed (runs/make_signoff.rst). Its checkout
-was moved to 9eca749 before the partition's second sign-off; that commit adds bench checks, renews the planted
-fault's patch and changes no file that the flow reads. S12 was stopped after the top's ECO, whose routing
-ended at 1,701 violations. Run E19 routed the same ECO edits again with the route step of commit 1f4a88e, with
-0 violations (runs/top_eco.rst), and the top's sign-off runs on E19. Neither is a clean run of one commit, so
-neither can be the release run.
+Make signoff S12 built both levels from a clean clone of commit 22f99ed (runs/make_signoff.rst) and was
+stopped in the top's ECO routing. Run E21 then ran ``make top-eco`` at commit 335ac2a, which restarts the ECO's
+route step in a new session and adds a second ECO round, in S12's checkout and build folder, and finished the
+top from S12's routed top T24 (runs/top_eco.rst). Its layout is identical to that of run E20, made by hand.
+S12 with E21 is not one clean run of one commit, so it cannot be the release run.
 
 .. list-table::
    :header-rows: 1
@@ -44,25 +43,24 @@ neither can be the release run.
      - L18
      - ``SIGNOFF PASS sandpoint_link: 28 passed``
    * - ``sandpoint``
-     - T24 (ECO routed again as E19)
-     - no verdict read: by 08:30 ``slack`` failed (hold at FF -15.9 ps, 2 endpoints) and ``clocks`` only on
-       its stale pending row, every other check read passed, ``faults`` and ``record`` still running
+     - E21 (signed off as E20)
+     - E20 at 335ac2a: ``SIGNOFF FAIL sandpoint (not signed off): 28 passed; failed: rtl, slack, record``;
+       ``slack`` and ``record`` only on two stale pending rows, since removed
 
 Open items
 ----------
 
 Each is a row of signoff/pending or a project check; the README's open items give the figures and causes.
 
-- ``slack``: E19 misses hold at FF by 15.9 ps at sign-off; a second ECO round (E20) meets it on its own
-  extraction and is not signed off.
-- port skew (sign-off ``clocks``): met on E19, missed on T23 (62.3 ps against 47.05); it depends on the routing
-  of the core_clk trunk nets.
-- ``record``: the top's rows of runs/signoff.csv are T23's until E19's sign-off is read.
-- ``clock-report``: flat core_clk insertion and skew (T23: 475.4 to 738.3 ps, 200.1 ps at SS), missed by three
-  attempts at the tree structure.
-- ``flat-timing``: one chain hand-off between partitions at -7.1 ps at SS on T23.
-- ``handoff``: the top's Liberty views are optimistic at the outputs by more than 10 ps on 1,837 of 12,480
-  checks at SS on T23, because a view keeps one clock-to-output delay per arc.
+- ``rtl``: E20's sign-off left the sprayer's credit registers unmatched on a netlist that E19's sign-off
+  matched; no cause in the design has been found.
+- ``clock-report``: flat core_clk insertion and skew (E20: 492.4 to 828.4 ps, 272.6 ps at SS), missed by
+  three attempts at the tree structure.
+- ``flat-timing``: two chain hand-offs between partitions at -33.9 and -3.3 ps at SS on E20.
+- ``handoff``: the top's Liberty views are optimistic at the outputs by more than 10 ps on 1,848 of 12,480
+  checks at SS on E20, because a view keeps one clock-to-output delay per arc.
+- port skew (sign-off ``clocks``): met on E20 (32.3 ps against 47.05), missed on T23; it depends on the
+  routing of the core_clk trunk nets.
 
 What a release needs
 --------------------

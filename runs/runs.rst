@@ -716,3 +716,27 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
      - not read
      - not read
      - top_eco.rst
+   * - E20
+     - top, a second ECO round by hand on E19 (1f4a88e; signed off at 335ac2a)
+     - 22f99ed
+     - GDS; sign-off: SIGNOFF FAIL on rtl (1,107 registers unmatched behind the sprayer's credits), and on two stale pending rows; every timing item met
+     - 0.0 (lockup latch), then +27.3
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 53,969 placed
+     - 8,465.1
+     - top_eco.rst
+   * - E21
+     - top, ``make top-eco`` at 335ac2a on T24, both rounds
+     - 22f99ed
+     - GDS, identical to E20's (DEF and netlist); sign-off: see top_eco.rst
+     - 0.0 (lockup latch), then +27.3
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (router)
+     - 53,969 placed
+     - 8,465.1
+     - top_eco.rst

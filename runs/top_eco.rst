@@ -615,3 +615,79 @@ Port skew and clock-pin slew are met, and the stale row is removed. Every other 
 placement, structure, grid, design, crossings, equiv, parasitics, electrical, corners, LVS, DRC, bench, macros,
 coverage, power, routing, gatesim, IR, mutants, constrained, exceptions, SDC, RTL, levels, goals); ``faults`` and
 ``record`` had not ended when this was written, so E19 has no verdict here.
+
+E20's sign-off
+--------------
+
+E20's GDS steps ran by hand at 08:03, and its sign-off (``signoff run signoff/sandpoint.toml -j 7``) at
+commit 335ac2a, whose configuration names the second round's folder, from 10:24 to 12:53 beside run E21, on
+copies of S12's partition folders. Verdict::
+
+    SIGNOFF FAIL sandpoint (not signed off): 28 passed; failed: rtl, slack, record; not applicable: frozen, antenna, rebuilt
+
+Every timing item is met: setup at SS 0.0 ps (the lockup latch ``scan_lockup7`` borrowing, then +27.3 ps), hold
+func +19.6 / +13.5 / +7.0 ps at SS / TT / FF and shift +14.6 / +11.7 / +7.0 ps. ``slack`` and ``record``
+failed only on their pending rows, under which nothing failed, and the rows are removed (commit 3a7ee12). The
+record's figures all lie within its tolerances of runs/signoff.csv (power 114.21 mW against 112.23, wire
+773.1 mm against 766.0 mm). Port skew 32.3 ps at SS (bound 47.05), clock-pin slew 41.0 ps at TT, IR drop VDD
+1.89% and VSS 1.65%, mutants 28 of 30 and 18 of 20, coverage 99.6% of lines and 98.5% of branches.
+
+``rtl`` failed, which it had not on E19::
+
+    FAIL  rtl          4 of 6 items passed, 5897 s
+            fail registers: 1107 of 9696 registers' next states differ from the RTL: u_spray.has_credit, u_bank0.busy_q, ...
+            fail macros: 592 of 2366 macro inputs differ from the RTL: u_bank3.u_side.g_narrow.u_macro/addr_in[0], ...
+            note: 58 registers of the RTL have no partner: u_spray.credit[3][2], u_spray.credit[3][1], ...
+            note: 44 registers of the final netlist have no partner: u_spray.credit[0][0], u_spray.credit[0][1], ...
+
+In ``rtl/points.txt`` one register differs (``u_spray.has_credit``), one is undecided (``u_bank3.entry_valid[0]``)
+and the rest are unmatched behind the spray's credit counters. E20's netlist differs from E19's only by the
+second round's 40 delay cells, 2 slew buffers and 11 cells swapped to SLVT (one of them the flip-flop
+``u_bank0.g_entry[0].word[139]``), none of them in the sprayer, and on the same netlist ``equiv`` (final against
+synthesized netlist, register by register) passed 6 of 6 and ``gatesim`` 24 of 24. The proof's input
+(``rtl/abc.aig``) is byte for byte the one of E19's sign-off, since buffers and threshold swaps leave the logic
+as it was, while its output (``abc.rest.aig``, the points left unproved) has the same size and other contents,
+and ``abc.cases`` holds no counterexample in either. So the same problem gave two outcomes; E20's sign-off
+ran beside an 8-thread flow run on 15 cores. We have not found more than that; run E21's sign-off runs the
+same check on a bit-identical netlist.
+
+Run E21: both rounds from ``make top-eco``
+-------------------------------------------
+
+Commit 335ac2a makes the second round a step of ``make top-eco``: the first round edits the routed top in
+build/flow/sandpoint_eco, the second edits the first round's result in build/flow/sandpoint_eco2 with its own
+extraction, and the second round's result is the top that is signed off and handed off. E21 ran
+``make top-eco NUM_CORES=8`` at that commit in S12's checkout and build folder, from T24's routed top (every
+stage before it was found up to date; only the GDS merge of the top ran again, 30 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - end
+     - result
+   * - round 1, extraction and edit
+     - 10:33
+     - as T24's edit: 2,638 cells to SLVT, 209 hold endpoints, 53 slew buffers, 556 nets
+   * - round 1, route step 1
+     - 10:50
+     - ``FLW-0976`` no access point at ``u_ingress.g_data_entry[1].flit_q[16]$_DFF_P_/SE``, net12684 listed
+   * - round 1, route step 2
+     - 11:19
+     - 0 violations in 1,563 s; hold at FF -15.9 ps on its own extraction
+   * - round 1, report and GDS
+     - 11:25
+     -
+   * - round 2, extraction and edit
+     - 11:29
+     - 41 hold endpoints, 40 delay cells, 2 slew buffers, 11 cells to SLVT, 82 nets
+   * - round 2, route step 1
+     - 11:55
+     - 0 violations in 1,333 s; own extraction: setup met, hold +19.6 ps at SS, +7.0 ps at FF
+   * - round 2, report and GDS
+     - 12:01
+     -
+
+The restart of the route step ran inside make for the first time and did what E19 did by hand. The results
+repeat the runs by hand exactly: round 1's ``6_final.def`` is identical to E19's, and round 2's ``6_final.def``
+and ``6_final.v`` to E20's (E20 ran at 4 threads, E21 at 8). The ECO stage took 1 h 35 min.

@@ -12,28 +12,29 @@ hold at FF.
 
 ![Top, routed](runs/img/sandpoint_final.png)
 
-The top as routed in run T21 (make signoff S9, commit b2266fb; `scripts/layout_picture.py` on its routed
-database, as `make pictures` does): the four link partitions under the PHY port strip on the north edge, the
-eight bank SRAMs in pairs below them, the in-flight store's two SRAMs at the east edge, receive-side logic blue,
-send-side red, the merge orange.
+The top as routed in run E21 (S12's top T24 after both ECO rounds, commit 335ac2a; `scripts/layout_picture.py`
+on its routed database, as `make pictures` does): the four link partitions under the PHY port strip on the
+north edge, the eight bank SRAMs in pairs below them, the in-flight store's two SRAMs at the east edge,
+receive-side logic blue, send-side red, the merge orange.
 
 **It is not signed off, and release 1.0 has not been made.** The latest whole `make signoff` is S12, which
-built both levels from the RTL of commit 22f99ed (runs/make_signoff.rst). Its checkout was moved to 9eca749
-before the top's sign-off; that commit adds bench checks and changes no file that the flow reads.
+built both levels from the RTL of commit 22f99ed (runs/make_signoff.rst). It was stopped in the top's ECO
+routing. The ECO stage now restarts its route step in a new session (1f4a88e) and runs a second round on the
+first round's result (335ac2a), and run E21, `make top-eco` at 335ac2a in S12's build folder, finished the top
+from S12's routed top T24 (runs/top_eco.rst).
 
 - The partition (run L18) is signed off: `SIGNOFF PASS sandpoint_link: 28 passed`.
-- The top (run T24): routed with 0 violations; its ECO's detailed routing stopped on a pin without an
-  access point and, routed again in the same session, ended at 1,701 violations, so S12 was stopped before the
-  top's sign-off. Run E19 routed the same ECO edits again in a new session with 0 violations (commit 1f4a88e
-  makes that the ECO stage's rule). E19's own extraction reads setup met at SS and FF and hold +19.4 ps at SS
-  but -15.9 ps at FF. Sign-off of E19 (started from commit 1f4a88e, its checkout moved to 9dfd71d, which
-  adds pending rows, on S12's partition and E19's layout) had read by 08:30: `slack` fails on hold at FF alone
-  (-15.9 ps on 2 endpoints in func, 1 in shift, a scan hop in bank 3), `clocks` meets all its items, port skew
-  among them, and fails only on its stale pending row (since removed), and lock, size, placement, structure,
-  grid, design, crossings, equiv, parasitics, electrical, corners, LVS, DRC, bench, macros, coverage, power,
-  routing, gatesim, IR, mutants, constrained, exceptions, SDC, RTL, levels and goals pass. `faults` and
-  `record` were still running. A second ECO round on E19 (E20, runs/top_eco.rst) routed with 0 violations and
-  reads hold +7.0 ps at FF on its own extraction; it has its GDS and is not signed off.
+- The top (run E21): both ECO rounds routed with 0 violations, and the layout is identical to that of runs
+  E19 and E20, which ran the same steps by hand. The sign-off of E20 at 335ac2a met every timing,
+  clock, electrical, IR, DRC, LVS, bench, coverage and mutant item and failed on `rtl`: the check left the
+  sprayer's credit registers unmatched and 1,107 registers with them, on a netlist that `equiv` and `gatesim`
+  pass and whose proof input is byte for byte that of E19, whose `rtl` passed (runs/top_eco.rst). It also
+  failed on two pending rows under which nothing failed, since removed. E21's own sign-off was still running
+  when this was written.
+- The project's own checks on E20's sign-off folders (the same layout): `clock-report` fails on flat core_clk
+  insertion and skew, `flat-timing` on two scan chain hand-offs between partitions (-33.9 ps at SS), and
+  `gray-report`, `floorplan-figures`, `xreset` and `scan-shift-top` pass. `make handoff` writes every view and
+  fails on the top's output arcs (listed below). `ir-phases` and `scan-shift-link` were not run on this layout.
 
 doc/release.rst says what a release 1.0 would contain and what stands between it and this run.
 
@@ -51,9 +52,9 @@ Targets and results
 -------------------
 
 Run L18 is S12's partition (commit 22f99ed, signed off from 9eca749), with sign-off's figures. T24 is S12's
-top and E19 its ECO routed again (commit 1f4a88e); their figures come from the flow's logs and the ECO's own
-extraction. Rows whose source is S11 (T23, a run whose checkout moved between commits) or S9 (T21) were not
-measured again in S12. Top figures rest on the SRAMs'
+top before its ECO, and E21 the top after both ECO rounds (`make top-eco` at 335ac2a). E20 is the same layout
+made by hand, and its sign-off at 335ac2a and the project's checks on that sign-off's folders give the top's
+figures. Rows whose source is S11 (T23) were not measured again. Top figures rest on the SRAMs'
 typical-only timing views and are estimates (sign-off notes it on each).
 
 | target | specification | measured | source |
@@ -63,29 +64,29 @@ typical-only timing views and are estimates (sign-off notes it on each).
 | one destination alone | derived, window of 16 | 202 flits per 1,000 cycles at ingress, 223 at egress (links of 24 to 84 cycles one way) | top bench `+test=oneway`, CI at 9eca749 (`signoff run --only bench`) |
 | in-order latency | at most 7 core cycles from the partition's port register | 6 cycles, every link to every destination (64 flits), bound asserted on each | top bench (`FIGURE inorder_latency_cycles`), CI at 9eca749 (`signoff run --only bench`) |
 | partition cells | about 23,000 placed | 17,684 logic cells, 22,814 placed with taps, fill aside; `EB_DEPTH` 12 | sign-off L18 |
-| top's own cells | about 17,000 (the amended plan: about 37,000 logic) | 38,166 logic cells (41,690 from synthesis), 54,695 placed after routing with the 1,280 strip buffers and the clock gate copies (sign-off's counts) | sign-off T21 (S9) |
-| cells, both levels | about 109,000 placed | 108,758 logic cells (sign-off's all_levels_cells); 144,991 placed with taps, repair and the strip buffers, fill aside | sign-off T21 and L15 (S9) |
+| top's own cells | about 17,000 (the amended plan: about 37,000 logic) | 37,975 logic cells, buffers and ties aside (41,523 from synthesis); 53,969 placed with the 1,280 strip buffers, the clock gate copies, repair and ECO cells | sign-off E20 (`size`), `make floorplan-figures` on E20 |
+| cells, both levels | about 109,000 placed | 108,711 logic cells (37,975 and 4 x 17,684); 145,225 placed with taps, repair and the strip buffers, fill aside | E20 and L18, `make floorplan-figures` on E20 |
 | partition utilization | 58% | 58.2% (sign-off) | L18 |
-| outlines (die area) | top 80,030 to 80,040 um2, partition 6,620 to 6,625 um2 | 400.032 x 200.07 um (80,034 um2), 81.216 x 81.54 um (6,622 um2) | sign-off `goals`, T21 and L18 |
-| channels between partitions | at most 12 um | 11.952 um | `make floorplan-figures` in S11 (a24821c) |
-| SLVT share | at most 35% | partition 0.7%, top 4.2%, whole die 2.0% | `make floorplan-figures` in S11 (a24821c) |
+| outlines (die area) | top 80,030 to 80,040 um2, partition 6,620 to 6,625 um2 | 400.032 x 200.07 um (80,034 um2), 81.216 x 81.54 um (6,622 um2) | sign-off `goals`, E20 and L18 |
+| channels between partitions | at most 12 um | 11.952 um | `make floorplan-figures` on E20 (335ac2a) |
+| SLVT share | at most 35% | partition 0.5%, top 5.4%, whole die 2.3% | `make floorplan-figures` on E20 (335ac2a) |
 | partition setup, SS / TT / FF | met | +19.8 / +117.3 / +171.3 ps (func) | L18 |
 | partition hold, SS / TT / FF | met | func +28.8 / +15.4 / +5.7 ps, shift +10.0 / +5.4 / +0.4 ps, with the 50 ps hold budget on the core-side outputs | L18 |
 | top global route | no overflow | 0 overflow, 902.0 mm; the repair after it ended with setup met and hold at its 10 ps margin on estimates | T24 flow log (S12) |
-| top routed | DRC and LVS clean | 775.7 mm of wire, 658,971 vias, 0 router violations before the ECO; after the ECO (E19) 0 router violations; DRC, LVS, routing and grid were last read in S11 (T23: pass) | T24, E19; S11 |
-| top setup, SS / TT / FF | met | E19, the ECO's own extraction: worst slack 0.0 ps at SS, +115.8 ps at FF. S11 (T23, sign-off): func +15.4 / +81.7 / +135.3 ps, shift met | E19; S11 |
-| top hold, SS / TT / FF | met | E19, sign-off: -15.9 ps at FF on 2 endpoints (func) and 1 (shift), as the ECO's own extraction (+19.4 ps at SS); E20, own extraction: +19.6 ps at SS, +7.0 ps at FF. S11 (T23, sign-off): func +21.7 / +12.7 / +3.8 ps, shift +21.7 / +12.7 / +6.9 ps | E19; S11 |
-| flat timing, func and shift | as the views' | T23: func setup -7.1 ps SS on one chain hand-off bounded at 850 ps (then a lockup latch borrowing to 0.0 ps, and +3.6), hold +9.0 / +6.8 ps; shift met | `make flat-timing` at a24821c on S11's folders |
-| clock insertion and skew, flat, SS / FF | core and tx within 600 ps of the top pin, skew 100; rx within 350 of the partition pin, skew 80 | T23: core_clk 475.4 to 738.3 ps, skew 200.1 (FF 281.6 to 446.4, 129.1), missed; tx_clk 261.3 to 394.5, skew 93.8 (FF 79.6), met; rx met | `make clock-report` at a24821c on S11's folders |
-| clock-pin slew at TT | 60 ps | top met on T22, E18 and T23; partition 37.9 ps | S10, E18, S11; L18 |
-| port skew (fabric port registers) | sign-off's bound, 47.05 ps | E19: met at SS, TT and FF (sign-off `clocks`); T23: 62.3 ps at SS on 81 of 263, missed | E19; S11 |
-| Gray buses, routed | 850 ps per bit, 150 ps spread | all 16 pass: worst bit 221.8 ps, spread 25.4 ps (SS) | `make gray-report` in S11 |
+| top routed | DRC and LVS clean | 773.1 mm of wire; 0 router violations before the ECO (T24) and after each ECO round; DRC, LVS, routing and grid pass | T24, E21; sign-off E20 |
+| top setup, SS / TT / FF | met | func 0.0 ps at SS (the lockup latch `scan_lockup7` borrowing; the worst flip-flop endpoint +27.3 ps), +64.8 ps at TT, +115.8 ps at FF; shift met | sign-off E20 |
+| top hold, SS / TT / FF | met | func +19.6 / +13.5 / +7.0 ps, shift +14.6 / +11.7 / +7.0 ps | sign-off E20 |
+| flat timing, func and shift | as the views' | func setup -33.9 ps at SS on one chain hand-off bounded at 850 ps, -3.3 ps on another, then 0.0 ps (a lockup latch borrowing); hold +13.6 / +5.4 ps (SS / FF); shift met | `make flat-timing` at 335ac2a on E20's folders |
+| clock insertion and skew, flat, SS / FF | core and tx within 600 ps of the top pin, skew 100; rx within 350 of the partition pin, skew 80 | core_clk 492.4 to 828.4 ps, skew 272.6 (FF 290.9 to 514.2, 187.2), missed; tx_clk 239.6 to 367.2, skew 91.0 (FF 79.1), met; rx met | `make clock-report` at 335ac2a on E20's folders |
+| clock-pin slew at TT | 60 ps | top 41.0 ps; partition 37.9 ps | sign-off E20; L18 |
+| port skew (fabric port registers) | sign-off's bound, 47.05 ps | 32.3 ps at SS, 25.4 at TT, 21.4 at FF (sign-off `clocks`); T23 missed it at 62.3 ps | sign-off E20; S11 |
+| Gray buses, routed | 850 ps per bit, 150 ps spread | all 16 pass: worst bit 207.8 ps, spread 23.2 ps (SS) | `make gray-report` at 335ac2a on E20's folders |
 | static IR drop | 0.5% partition, 2.5% top | partition 0.108%; top at three bump phases, worst rail: 1.67% as modelled, 1.64% with the rails swapped, 1.60% with the rows shifted half a pitch | L18, T23 and `make ir-phases` in S11 |
-| power (workload) | for the record | partition 6.99 mW; top 112.2 mW with each partition at its run's figure (estimate) | L18, T23 (S11) |
-| coverage | 90% lines and branches | partition 99.1% / 97.3%, top 99.6% / 98.5% | L18, CI at 9eca749 |
-| mutants | 26 of 30, 14 of 20 at each level | partition 30 of 30, 20 of 20; top 28 of 30, 18 of 20 | L18, CI at 9eca749 |
-| scan shift | every chain shifts | partition 8 chains, 1,626 shift cycles, pass; top 8 chains through the top and all four partitions, 8,872 shift cycles, pass | `make scan-shift-link`, `make scan-shift-top` in S11 |
-| four-state reset | no control output unknown | partition RTL and netlist pass, top RTL passes | `make xreset` in S11 |
+| power (workload) | for the record | partition 6.99 mW; top 114.2 mW with each partition at its run's figure (estimate) | L18, sign-off E20 |
+| coverage | 90% lines and branches | partition 99.1% / 97.3%, top 99.6% / 98.5% | L18, sign-off E20 |
+| mutants | 26 of 30, 14 of 20 at each level | partition 30 of 30, 20 of 20; top 28 of 30, 18 of 20 | L18, sign-off E20 |
+| scan shift | every chain shifts | partition 8 chains, 1,626 shift cycles, pass; top 8 chains through the top and all four partitions, 8,872 shift cycles, pass | `make scan-shift-link` in S11, `make scan-shift-top` at 335ac2a on E20's netlist |
+| four-state reset | no control output unknown | partition RTL and netlist pass, top RTL passes | `make xreset` at 335ac2a |
 | partition clock insertion at SS | core and tx 250 ps of the 600, rx at most 350 | core 220, tx 128, rx 207 ps (sign-off mean arrivals) | L18 |
 | partition DRC, LVS | no class beyond a stock block's | pass, pass | L18 |
 
@@ -142,41 +143,41 @@ Open items
 
 Each of these is open. None has been hidden by a waiver.
 
-- **Top sign-off in S12.** T24's ECO routing ended at 1,701 violations in the session that had stopped on a pin
-  without an access point; commit 1f4a88e restarts the route step in a new session instead and fails the stage
-  on any violation left, and E19, that step on T24's edits, routed with 0 violations. E19's own extraction
-  misses hold at FF by 15.9 ps (TNS -23.7 ps) after the routing, which the ECO's single round leaves, and
-  sign-off reads the same. A second round (E20, by hand) meets it on its own extraction; it is not yet a step
-  of `make top-eco`. The
-  top's rows of runs/signoff.csv are still T23's, so E19's `record` check compares with those.
+- **Top sign-off.** E20's sign-off failed `rtl` on a netlist that E19's passed and that differs from it only
+  by buffers, delay cells and threshold swaps (runs/top_eco.rst); E21's sign-off of the identical layout had no
+  verdict when this was written. No cause in the design has been found; if the check fails alike again it
+  stands as a pending row with its figures.
 - **Top clock tree.** Flat core_clk insertion is over 600 ps and its skew over 100 ps (T23: 475.4 to 738.3 ps,
   200.1 ps of skew at SS) because the tree builder delays every top register by about 200 ps to meet the
   partitions, which sit on its macro tree about 350 ps after the clock mux. Three different structures have
   missed the target at the tree stage: a scripted trunk with local trees (T16, runs/top_tree.rst), the
   partitions on a trunk of their own (C5 and C6, runs/partition_clock.rst) and a tree without insertion delay
-  fed by that trunk (C7). tx_clk skew depends on the routing (T22 133.7 ps, T23 93.8 ps at SS): the tree
+  fed by that trunk (C7). On E20 it reads 492.4 to 828.4 ps with 272.6 ps of skew at SS.
+  tx_clk skew depends on the routing (T22 133.7 ps, T23 93.8 ps, E20 91.0 ps at SS): the tree
   builder hangs `u_link2`'s and `u_link3`'s tx_clk pins on one BUFx12. A buffer for each partition's tx_clk pin,
   placed beside it by the clock script, is not yet in the flow. The rx clocks meet their targets.
 - **Port skew.** Sign-off bounds the fabric port registers' clock arrivals to 47.05 ps of their mean. The
   clock wires are routed with the signal nets, so the bound is met or missed by the routing of a few trunk nets:
-  met on T22, E18 and E19, missed on T23 (62.3 ps, one trunk net routed at 29.2 fF against 14.8 fF). Nothing
+  met on T22, E18, E19 and E20 (32.3 ps), missed on T23 (62.3 ps, one trunk net routed at 29.2 fF against 14.8 fF). Nothing
   keeps the trunk wires from moving, so a later routing can miss it again.
 - **ECO stage.** `flow/sandpoint/eco.tcl` extracts in a session of its own, swaps LVT cells to SLVT on every
   path under 25 ps of setup (same layout, no new wires), inserts delay cells at the hold endpoints that have
   setup room, buffers nets near the slew limit (sized by their load) and long wires on paths still failing,
   puts a buffer beside register clock pins over 52 ps at SS, searches for hold again after these edits, and
-  routes only the changed nets with every clock wire kept. It runs one round; a second round after its own
-  extraction is not scripted. Detailed routing can stop on a pin without an access point (DRT-1231: twice on
-  E18, once on T24). The route step then names the net and ends, and `make top-eco` runs it again in a new
-  session with that net's wires removed, up to six times (1f4a88e). E19 ran that route step by hand; the
-  loop in flow/flow.mk has not yet run inside a whole `make signoff`.
-- **Run time.** S12 reached the top's routed database 3 h 36 min after its start and the ECO's edit 7 min later;
-  the ECO's routing took 43 min in the stopped session and 26 min in E19. The top's sign-off takes about 1 h 30
-  min, so a whole `make signoff` is about 6 h 30 min without a restart of the ECO's routing.
+  routes only the changed nets with every clock wire kept. `make top-eco` runs it twice, the second round on
+  the first round's result and its own extraction (335ac2a), because the routing of the first round's nets
+  moves some hold paths again (E19: -15.9 ps at FF after the first round, E20: +7.0 ps after the second).
+  Detailed routing can stop on a pin without an access point (DRT-1231: twice on E18, once on T24 and on
+  E21's first round). The route step then names the net and ends, and `make top-eco` runs it again in a new
+  session with that net's wires removed, up to six times (1f4a88e). Both rounds and the restart ran inside
+  `make top-eco` in E21; they have not yet run inside a whole `make signoff` from a clean checkout.
+- **Run time.** S12 reached the top's routed database 3 h 36 min after its start. The ECO stage took 1 h 35 min
+  in E21 with one restart of the route step, and the top's sign-off 2 h 29 min at 7 threads beside that (E20), so a whole
+  `make signoff` is about 7 h.
 - **Hand-off views.** `make handoff` writes every view of both levels (GDS, LEF, Liberty at slow, typical and
   fast, netlist, SPEF at SS and FF, SDC of both modes) and compares each of the top's Liberty views with the
   routed top's port timing. Inputs agree, but at the outputs the views are optimistic by more than the 10 ps
-  tolerance on 1,837 of 12,480 checks at SS on T23 (520 at TT, 196 at FF), because a view keeps one
+  tolerance on 1,848 of 12,480 checks at SS on E20 (478 at TT, 108 at FF), because a view keeps one
   clock-to-output delay per arc. doc/integration.rst tells integrators to take each corner's largest figures
   off output slack.
 - **Fitted parasitics.** Per-layer R and C fitted to T14's extraction (runs/rc_fit.rst) are in
@@ -190,7 +191,7 @@ Each of these is open. None has been hidden by a waiver.
 - **Far die model.** The bench's far die still sends data on a link once it is synchronized, without waiting
   for its answer to our RESTART, so our side's drop of DATA on a link that is not yet synchronized stays
   exercised; it differs from the interface there alone.
-- **Surviving mutants.** Top bench at 9eca749 (CI), 28 of 30 and 18 of 20, within the bars. `reorder_bank`
+- **Surviving mutants.** Top bench at 9eca749 (CI) and in E20's sign-off, 28 of 30 and 18 of 20, within the bars. `reorder_bank`
   `distance[3]` and the RX buffer's `flush_ack` in `write_hold` are equivalent by reasoning (a comparison that
   reads only bits 7 to 4, and a cycle in which the write input is always 0). The third inverts bit 1 of a
   partition's synchronized RX read pointer (`sync_bit` stage 2, `u_link1`). Its only reader is the RX buffer's
@@ -211,7 +212,7 @@ Each of these is open. None has been hidden by a waiver.
   within about 3 cycles of its aim, since the far die sends on its own word clock, so its second half stays at
   the edge that the first half found.
 - **Sizes against the plan:** the partition has 17,684 logic cells with `EB_DEPTH` at its largest accepted value,
-  and 22,814 placed (L18); the top's own logic is 38,166 cells in T21 (T20 37,140; the 442 clock gate copies are part of the difference), not counted again in S12 (plan about 37,000 after the amendments). Nothing
+  and 22,814 placed (L18); the top's own logic is 37,975 cells in E20 (plan about 37,000 after the amendments). Nothing
   was padded or cut.
 - **Known weaknesses:** a resend after a link failure also resends flits sent on that link after it came back
   (bandwidth only); the partition's sent-word count is not restarted at a bring-up while the top's received
