@@ -52,8 +52,8 @@ Open items
 
 Each is a row of signoff/pending or a project check; the README's open items give the figures and causes.
 
-- ``rtl``: E20's sign-off left the sprayer's credit registers unmatched on a netlist that E19's sign-off
-  matched; no cause in the design has been found.
+- ``rtl``: E20's sign-off left the sprayer's credit registers unmatched on a netlist that E19's and E21's
+  sign-offs matched; no cause in the design has been found.
 - ``clock-report``: flat core_clk insertion and skew (E20: 492.4 to 828.4 ps, 272.6 ps at SS), missed by
   three attempts at the tree structure.
 - ``flat-timing``: two chain hand-offs between partitions at -33.9 and -3.3 ps at SS on E20.

@@ -691,3 +691,16 @@ stage before it was found up to date; only the GDS merge of the top ran again, 3
 The restart of the route step ran inside make for the first time and did what E19 did by hand. The results
 repeat the runs by hand exactly: round 1's ``6_final.def`` is identical to E19's, and round 2's ``6_final.def``
 and ``6_final.v`` to E20's (E20 ran at 4 threads, E21 at 8). The ECO stage took 1 h 35 min.
+
+E21's sign-off
+--------------
+
+``signoff run signoff/sandpoint.toml -j 14`` at commit 3a7ee12 in S12's checkout, on E21's layout, from 14:19
+with nothing else running but the project's checks on E20 at low priority. Every check read by 16:08 passed,
+``rtl`` among them::
+
+    PASS  rtl          7 of 7 items passed, 4178 s
+            note: not a full proof: 40 of 32113 compare points rest on 20000 random cycles (u_bank0.arrival_word[142], ...)
+
+So the same netlist failed the check once (E20) and passed it once (E21). ``faults`` and ``record`` were
+still running when this was written.

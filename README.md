@@ -29,12 +29,13 @@ from S12's routed top T24 (runs/top_eco.rst).
   clock, electrical, IR, DRC, LVS, bench, coverage and mutant item and failed on `rtl`: the check left the
   sprayer's credit registers unmatched and 1,107 registers with them, on a netlist that `equiv` and `gatesim`
   pass and whose proof input is byte for byte that of E19, whose `rtl` passed (runs/top_eco.rst). It also
-  failed on two pending rows under which nothing failed, since removed. E21's own sign-off was still running
-  when this was written.
+  failed on two pending rows under which nothing failed, since removed. E21's own sign-off at 3a7ee12, on
+  the identical netlist, passed `rtl` (7 of 7) and every other check read; its `faults` and `record` were
+  still running when this was written.
 - The project's own checks on E20's sign-off folders (the same layout): `clock-report` fails on flat core_clk
   insertion and skew, `flat-timing` on two scan chain hand-offs between partitions (-33.9 ps at SS), and
   `gray-report`, `floorplan-figures`, `xreset` and `scan-shift-top` pass. `make handoff` writes every view and
-  fails on the top's output arcs (listed below). `ir-phases` and `scan-shift-link` were not run on this layout.
+  fails on the top's output arcs (listed below). `ir-phases` passes; `scan-shift-link` was not run again.
 
 doc/release.rst says what a release 1.0 would contain and what stands between it and this run.
 
@@ -81,7 +82,7 @@ typical-only timing views and are estimates (sign-off notes it on each).
 | clock-pin slew at TT | 60 ps | top 41.0 ps; partition 37.9 ps | sign-off E20; L18 |
 | port skew (fabric port registers) | sign-off's bound, 47.05 ps | 32.3 ps at SS, 25.4 at TT, 21.4 at FF (sign-off `clocks`); T23 missed it at 62.3 ps | sign-off E20; S11 |
 | Gray buses, routed | 850 ps per bit, 150 ps spread | all 16 pass: worst bit 207.8 ps, spread 23.2 ps (SS) | `make gray-report` at 335ac2a on E20's folders |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.108%; top at three bump phases, worst rail: 1.67% as modelled, 1.64% with the rails swapped, 1.60% with the rows shifted half a pitch | L18, T23 and `make ir-phases` in S11 |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.108%; top at three bump phases, worst rail: 1.89% as modelled, 1.89% with the rails swapped, 1.90% with the rows shifted half a pitch | L18, sign-off E20 and `make ir-phases` at 335ac2a on E20 |
 | power (workload) | for the record | partition 6.99 mW; top 114.2 mW with each partition at its run's figure (estimate) | L18, sign-off E20 |
 | coverage | 90% lines and branches | partition 99.1% / 97.3%, top 99.6% / 98.5% | L18, sign-off E20 |
 | mutants | 26 of 30, 14 of 20 at each level | partition 30 of 30, 20 of 20; top 28 of 30, 18 of 20 | L18, sign-off E20 |
@@ -143,10 +144,10 @@ Open items
 
 Each of these is open. None has been hidden by a waiver.
 
-- **Top sign-off.** E20's sign-off failed `rtl` on a netlist that E19's passed and that differs from it only
-  by buffers, delay cells and threshold swaps (runs/top_eco.rst); E21's sign-off of the identical layout had no
-  verdict when this was written. No cause in the design has been found; if the check fails alike again it
-  stands as a pending row with its figures.
+- **Sign-off's `rtl` check on the top.** It gave two outcomes on one netlist: FAIL in E20's sign-off (1,107
+  registers unmatched behind the sprayer's credit registers) and PASS in E21's (runs/top_eco.rst). E20's ran
+  at 7 threads beside an 8-thread flow run on 15 cores, E21's at 14 threads alone. No cause in the design
+  has been found, and no pending row stands for it, since the latest run passes.
 - **Top clock tree.** Flat core_clk insertion is over 600 ps and its skew over 100 ps (T23: 475.4 to 738.3 ps,
   200.1 ps of skew at SS) because the tree builder delays every top register by about 200 ps to meet the
   partitions, which sit on its macro tree about 350 ps after the clock mux. Three different structures have
