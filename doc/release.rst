@@ -43,17 +43,18 @@ S12 with E21 is not one clean run of one commit, so it cannot be the release run
      - L18
      - ``SIGNOFF PASS sandpoint_link: 28 passed``
    * - ``sandpoint``
-     - E21 (signed off as E20)
-     - E20 at 335ac2a: ``SIGNOFF FAIL sandpoint (not signed off): 28 passed; failed: rtl, slack, record``;
-       ``slack`` and ``record`` only on two stale pending rows, since removed
+     - E21
+     - ``SIGNOFF PASS sandpoint: 31 passed`` (at 3a7ee12). E20, the same layout, at 335ac2a: ``SIGNOFF FAIL
+       sandpoint (not signed off): 28 passed; failed: rtl, slack, record``, ``slack`` and ``record`` only on two
+       stale pending rows, since removed
 
 Open items
 ----------
 
 Each is a row of signoff/pending or a project check; the README's open items give the figures and causes.
 
-- ``rtl``: E20's sign-off left the sprayer's credit registers unmatched on a netlist that E19's and E21's
-  sign-offs matched; no cause in the design has been found.
+- ``rtl`` gave two outcomes on one netlist: E20's sign-off left the sprayer's credit registers unmatched,
+  and E19's and E21's matched them; no cause in the design has been found.
 - ``clock-report``: flat core_clk insertion and skew (E20: 492.4 to 828.4 ps, 272.6 ps at SS), missed by
   three attempts at the tree structure.
 - ``flat-timing``: two chain hand-offs between partitions at -33.9 and -3.3 ps at SS on E20.

@@ -731,7 +731,7 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
    * - E21
      - top, ``make top-eco`` at 335ac2a on T24, both rounds
      - 22f99ed
-     - GDS, identical to E20's (DEF and netlist); sign-off: see top_eco.rst
+     - GDS, identical to E20's (DEF and netlist); sign-off at 3a7ee12: ``SIGNOFF PASS sandpoint: 31 passed``
      - 0.0 (lockup latch), then +27.3
      - 0
      - +7.0 (FF)

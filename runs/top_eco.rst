@@ -702,5 +702,11 @@ with nothing else running but the project's checks on E20 at low priority. Every
     PASS  rtl          7 of 7 items passed, 4178 s
             note: not a full proof: 40 of 32113 compare points rest on 20000 random cycles (u_bank0.arrival_word[142], ...)
 
-So the same netlist failed the check once (E20) and passed it once (E21). ``faults`` and ``record`` were
-still running when this was written.
+So the same netlist failed the check once (E20) and passed it once (E21). The run ended at 16:13::
+
+    PASS  faults       1 of 1 items passed, 2633 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS sandpoint: 31 passed; not applicable: frozen, antenna, rebuilt
+
+With L18's ``SIGNOFF PASS sandpoint_link: 28 passed``, both levels of the RTL of commit 22f99ed pass sign-off.
+The record compares with the top's rows of runs/signoff.csv, which are still T23's.

@@ -17,21 +17,24 @@ on its routed database, as `make pictures` does): the four link partitions under
 north edge, the eight bank SRAMs in pairs below them, the in-flight store's two SRAMs at the east edge,
 receive-side logic blue, send-side red, the merge orange.
 
-**It is not signed off, and release 1.0 has not been made.** The latest whole `make signoff` is S12, which
+**Both levels pass sign-off, but the design is not signed off, and release 1.0 has not been made.** The two
+passes come from S12's partition and from E21's top, not from one clean `make signoff`, and three of the
+project's own checks fail (below). The latest whole `make signoff` is S12, which
 built both levels from the RTL of commit 22f99ed (runs/make_signoff.rst). It was stopped in the top's ECO
 routing. The ECO stage now restarts its route step in a new session (1f4a88e) and runs a second round on the
 first round's result (335ac2a), and run E21, `make top-eco` at 335ac2a in S12's build folder, finished the top
 from S12's routed top T24 (runs/top_eco.rst).
 
 - The partition (run L18) is signed off: `SIGNOFF PASS sandpoint_link: 28 passed`.
-- The top (run E21): both ECO rounds routed with 0 violations, and the layout is identical to that of runs
-  E19 and E20, which ran the same steps by hand. The sign-off of E20 at 335ac2a met every timing,
+- The top (run E21) is signed off: `SIGNOFF PASS sandpoint: 31 passed` (sign-off at commit 3a7ee12, whose
+  flow, constraints and sign-off configuration are the head's, signoff/pending aside). Both ECO rounds routed with 0 violations, and the layout is
+  identical to that of runs E19 and E20, which ran the same steps by hand. The sign-off of E20 at 335ac2a met every timing,
   clock, electrical, IR, DRC, LVS, bench, coverage and mutant item and failed on `rtl`: the check left the
   sprayer's credit registers unmatched and 1,107 registers with them, on a netlist that `equiv` and `gatesim`
   pass and whose proof input is byte for byte that of E19, whose `rtl` passed (runs/top_eco.rst). It also
   failed on two pending rows under which nothing failed, since removed. E21's own sign-off at 3a7ee12, on
-  the identical netlist, passed `rtl` (7 of 7) and every other check read; its `faults` and `record` were
-  still running when this was written.
+  the identical netlist, passed `rtl` (7 of 7) and every other check. Its `record` check compares with the
+  top's rows of runs/signoff.csv, which are T23's, and all figures lie within its tolerances.
 - The project's own checks on E20's sign-off folders (the same layout): `clock-report` fails on flat core_clk
   insertion and skew, `flat-timing` on two scan chain hand-offs between partitions (-33.9 ps at SS), and
   `gray-report`, `floorplan-figures`, `xreset` and `scan-shift-top` pass. `make handoff` writes every view and
@@ -55,7 +58,7 @@ Targets and results
 Run L18 is S12's partition (commit 22f99ed, signed off from 9eca749), with sign-off's figures. T24 is S12's
 top before its ECO, and E21 the top after both ECO rounds (`make top-eco` at 335ac2a). E20 is the same layout
 made by hand, and its sign-off at 335ac2a and the project's checks on that sign-off's folders give the top's
-figures. Rows whose source is S11 (T23) were not measured again. Top figures rest on the SRAMs'
+figures; E21's sign-off read the same slacks, power and wire length. Rows whose source is S11 (T23) were not measured again. Top figures rest on the SRAMs'
 typical-only timing views and are estimates (sign-off notes it on each).
 
 | target | specification | measured | source |
