@@ -9,6 +9,7 @@ module link_crc_gen
   input  logic                 send_probe,       // core register: state is PROBE
   input  logic                 heard,            // core register: flag of the PROBE words
   input  logic                 mark_locked,      // core register: mark training words as locked
+  input  logic                 reset_pending,    // tx reset not yet followed by a flush
   input  logic                 buffer_empty,
   input  logic                 buffer_hold,
   input  logic [BODY_BITS-1:0] buffer_word,
@@ -71,13 +72,15 @@ module link_crc_gen
   // word is built from it.
   assign state_sync = {send_words_sync, send_probe_sync, heard_sync, mark_locked_sync};
 
+  // After a reset the state stays at its reset value until the core has flushed the buffer. A core stopped
+  // through the reset still shows its old state, and the buffer's entries would be sent again.
   always_ff @(posedge clk) begin
     if (rst) begin
       state_seen <= '0;
       {send_words_tx, send_probe_tx, heard_tx, mark_locked_tx} <= '0;
     end else begin
       state_seen <= state_sync;
-      if (state_sync == state_seen) begin
+      if (state_sync == state_seen && !reset_pending) begin
         {send_words_tx, send_probe_tx, heard_tx, mark_locked_tx} <= state_sync;
       end
     end

@@ -8,6 +8,8 @@ module link_monitor
   // FROM THE RX AND TX DOMAINS
   input  logic                tx_reset,
   input  logic                rx_reset,
+  input  logic                tx_reset_pending,
+  input  logic                rx_reset_pending,
   input  logic                deskew_locked,
   input  logic [2*LANES-1:0]  deskew_offsets,
   input  logic                deskew_far_locked,
@@ -128,22 +130,45 @@ module link_monitor
   logic        flush_acks_seen;
   logic        flush_released;
 
+  logic        tx_reset_seen;
+  logic        rx_reset_seen;
+  logic        tx_pending_seen;
+  logic        rx_pending_seen;
+
   // SYNCHRONIZERS
   // The reset indicators are the far domains' synchronized resets, which rise one far cycle before any
-  // pointer there is cleared, so the core stops using the pointers before they jump.
+  // pointer there is cleared, so the core stops using the pointers before they jump. The pending flags hold
+  // each reset until the flush that follows it, for a reset that came and went while the core clock stood.
   sync_bit u_sync_tx_reset (
     .clk (clk),
     .rst (rst),
     .d   (tx_reset),
-    .q   (tx_in_reset)
+    .q   (tx_reset_seen)
   );
 
   sync_bit u_sync_rx_reset (
     .clk (clk),
     .rst (rst),
     .d   (rx_reset),
-    .q   (rx_in_reset)
+    .q   (rx_reset_seen)
   );
+
+  sync_bit u_sync_tx_pending (
+    .clk (clk),
+    .rst (rst),
+    .d   (tx_reset_pending),
+    .q   (tx_pending_seen)
+  );
+
+  sync_bit u_sync_rx_pending (
+    .clk (clk),
+    .rst (rst),
+    .d   (rx_reset_pending),
+    .q   (rx_pending_seen)
+  );
+
+  assign tx_in_reset = tx_reset_seen || tx_pending_seen;
+  assign rx_in_reset = rx_reset_seen || rx_pending_seen;
 
   sync_bit u_sync_locked (
     .clk (clk),

@@ -12,6 +12,7 @@ module link_rx_buffer
   input  logic                 write_error,
   input  logic                 write_deliver,
   output logic                 flush,               // flush request as seen on the RX side
+  output logic                 reset_pending,       // rx reset not yet followed by a flush
 
   // CORE SIDE
   input  logic                 core_clk,
@@ -70,9 +71,20 @@ module link_rx_buffer
     end
   end
 
+  // A rx reset is kept until the next flush acknowledge. The core's clock may be stopped for the whole reset,
+  // and the core would then never see the reset level itself.
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      reset_pending <= 1'b1;
+    end else if (flush_ack) begin
+      reset_pending <= 1'b0;
+    end
+  end
+
   // Writes stay off for one cycle after the request falls, which covers the synchronizer skew between the
-  // request and the core's cleared read pointer.
-  assign write_hold = flush || flush_ack;
+  // request and the core's cleared read pointer. They also stay off from a reset until its flush, so that
+  // no word lands behind a core read pointer that the reset has not cleared.
+  assign write_hold = flush || flush_ack || reset_pending;
 
   // RX SIDE: WRITE POINTER
   for (genvar bit_index = 0; bit_index < GRAY_BITS; bit_index++) begin : g_sync_read_gray

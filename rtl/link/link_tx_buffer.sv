@@ -23,7 +23,8 @@ module link_tx_buffer
   input  logic                 read,
   output logic [BODY_BITS-1:0] read_word,
   output logic                 read_empty,
-  output logic                 read_hold
+  output logic                 read_hold,
+  output logic                 reset_pending        // tx reset not yet followed by a flush
 );
 
   logic [BODY_BITS-1:0]   entry [EB_DEPTH];
@@ -162,6 +163,17 @@ module link_tx_buffer
   end
 
   assign read_hold = flush_tx || flush_ack;
+
+  // TX SIDE: RESET NOTICE
+  // A tx reset is kept until the next flush acknowledge. The core's clock may be stopped for the whole reset,
+  // and the core would then never see the reset level itself.
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
+      reset_pending <= 1'b1;
+    end else if (flush_ack) begin
+      reset_pending <= 1'b0;
+    end
+  end
 
   // TX SIDE: READ POINTER
   for (genvar bit_index = 0; bit_index < GRAY_BITS; bit_index++) begin : g_sync_write_gray

@@ -44,6 +44,8 @@ module sandpoint_link
   logic                 checked_error;
   logic                 checked_deliver;
   logic                 rx_flush;
+  logic                 rx_reset_pending;
+  logic                 tx_reset_pending;
 
   logic                 buffer_read;
   logic [BODY_BITS-1:0] buffer_word;
@@ -143,6 +145,7 @@ module sandpoint_link
     .write_error        (checked_error),
     .write_deliver      (checked_deliver),
     .flush              (rx_flush),
+    .reset_pending      (rx_reset_pending),
     .core_clk           (core_clk),
     .core_rst           (core_rst),
     .flush_request      (flush_request),
@@ -175,7 +178,8 @@ module sandpoint_link
     .read               (buffer_read),
     .read_word          (buffer_word),
     .read_empty         (buffer_empty),
-    .read_hold          (buffer_hold)
+    .read_hold          (buffer_hold),
+    .reset_pending      (tx_reset_pending)
   );
 
   link_crc_gen u_crc_gen (
@@ -185,6 +189,7 @@ module sandpoint_link
     .send_probe      (send_probe),
     .heard           (heard),
     .mark_locked     (mark_locked),
+    .reset_pending   (tx_reset_pending),
     .buffer_empty    (buffer_empty),
     .buffer_hold     (buffer_hold),
     .buffer_word     (buffer_word),
@@ -199,6 +204,8 @@ module sandpoint_link
     .rst                   (core_rst),
     .tx_reset              (tx_rst),
     .rx_reset              (rx_rst),
+    .tx_reset_pending      (tx_reset_pending),
+    .rx_reset_pending      (rx_reset_pending),
     .deskew_locked         (deskew_locked),
     .deskew_offsets        (deskew_offsets),
     .deskew_far_locked     (deskew_far_locked),
