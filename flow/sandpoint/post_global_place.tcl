@@ -37,3 +37,51 @@ foreach index {0 1 2 3} {
 }
 
 source flow/common/post_global_place.tcl
+
+# CHAIN HAND-OFFS
+# A chain leaves one partition's scan_out and enters the next one's scan_in some 90 um east, along the band
+# under the partitions, driven only by the partition's port buffer. Run T24 routed such a wire at 35 fF with
+# 250 ps of slew, and flat timing missed the half-cycle path from the lockup latch by 33.9 ps at SS, which the
+# partitions' views do not show to the top's repair. A buffer at the middle of each such net, 2 um under the
+# partitions' edge, splits the wire between two drivers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set repeater [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set repeaters 0
+foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set loads {}
+            set driver ""
+            break
+        }
+        if {[$iterm isOutputSignal] && [string match {scan_out*} [[$iterm getMTerm] getName]]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal] && [string match {scan_in*} [[$iterm getMTerm] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] != 1 || [llength [$net getBTerms]] != 0} {
+        continue
+    }
+    set load [lindex $loads 0]
+    lassign [$driver getAvgXY] found x1 y1
+    lassign [$load getAvgXY] found x2 y2
+    set edge [expr {min([[[$driver getInst] getBBox] yMin], [[[$load getInst] getBBox] yMin])}]
+    incr repeaters
+    set inst [odb::dbInst_create $block $repeater "chain_repeater_$repeaters"]
+    set output [odb::dbNet_create $block "chain_repeater_net_$repeaters"]
+    $load disconnect
+    $load connect $output
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {int(($x1 + $x2) / 2)}] [expr {$edge - 2 * $dbu}]
+    $inst setPlacementStatus PLACED
+}
+if {$repeaters != 24} {
+    utl::error FLW 989 "$repeaters chain hand-offs between partitions found, 24 expected."
+}
+global_connect
+utl::info FLW 990 "Chain hand-offs between partitions: $repeaters buffers."
