@@ -156,6 +156,8 @@ at which ``core_rst_n`` is high.
   counts its unacknowledged flits in its ``LOST_FLITS`` register.
 - A reset does not take effect while its clock is stopped. A link whose forwarded clock is stopped stays down,
   and comes back by itself once the clock runs.
+- ``core_clk`` may be stopped while a tx or rx reset is asserted and released. The affected links go down when
+  ``core_clk`` runs again, and retrain as after any tx or rx reset.
 
 Fabric ports
 ------------

@@ -397,7 +397,10 @@ While ``LINK_CTRL.enable`` is 0 the link stays in DOWN and the deskew does not s
 
 ``txc_valid`` is ignored while ``link_up`` is 0: no word is written and no credit is returned. A reset of the
 tx or rx side takes effect at the core side when ``link_up`` falls, up to 3 core cycles after the synchronized
-reset. Words accepted before that are flushed without a credit and sent again from the in-flight store. On the way down
+reset. Words accepted before that are flushed without a credit and sent again from the in-flight store. If
+``core_clk`` is stopped through the whole of the reset, ``link_up`` falls at the third rising edge of
+``core_clk`` once it runs again. Until the flush that follows the reset, the TX side sends training words and
+reads nothing from its buffer, and the RX side writes nothing into it. On the way down
 both buffers are flushed by a request from the core side that the far domain acknowledges after it has cleared
 its pointers and pipeline. The core side treats the RX buffer as empty from the request until the
 acknowledgement, so no word written before ``link_up`` fell is delivered after it. If the far clock is stopped, the
@@ -458,8 +461,8 @@ reset.
      - RO
      - 
      - [1:0] state (0 DOWN, 1 TRAIN, 2 PROBE, 3 UP), [3:2] link_cause, [4] deskew locked, [5] tx side in
-       reset, [6] rx side in reset, [23:8] lane offsets counted from the newest word (0), lane i in bits
-       2i+9:2i+8
+       reset or not yet flushed since, [6] the same for the rx side, [23:8] lane offsets counted from the
+       newest word (0), lane i in bits 2i+9:2i+8
    * - 0x05
      - CRC_ERRORS
      - RO

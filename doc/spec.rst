@@ -267,7 +267,9 @@ Resets
 Each domain has its own active-low reset pin: ``core_rst_n``, ``tx_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3``
 (``rx_rst_n`` at the partition). Each is sampled by a two-flip-flop ``reset_sync`` in its own domain and then
 used synchronously, so a domain's clock must run during its reset. A buffer between two domains is flushed when
-either side is in reset, through a reset synchronizer into the other side. The effect of each reset alone, and
+either side is in reset, through a reset synchronizer into the other side. Each tx and rx domain also keeps a
+flag from its reset until the next flush acknowledgement, which reaches the core through a synchronizer of its
+own, so that the core sees a reset even when its own clock was stopped through all of it. The effect of each reset alone, and
 what each port does meanwhile, is given in *Sandpoint-D2D interface*, Resets. The minimum lengths given there
 suffice for these reasons.
 
