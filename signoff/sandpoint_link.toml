@@ -57,8 +57,8 @@ reason = "scan flops are swapped in and stitched after the floorplan; the RTL de
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crc_gen.probe_flag_sent", "u_deskew.far_locked", "u_deskew.locked", "u_monitor.flush_request", "u_monitor.heard", "u_monitor.link_up", "u_monitor.mark_locked", "u_monitor.relock", "u_monitor.search", "u_monitor.send_probe", "u_rx_buffer.flush_ack", "u_rx_buffer.read_gray", "u_rx_buffer.write_gray", "u_tx_buffer.flush_ack", "u_tx_buffer.read_gray", "u_tx_buffer.write_gray"]
-reason = "single-bit status and handshake flags and the Gray-coded buffer pointers, each into a two-flop synchronizer"
+from = ["u_crc_gen.probe_flag_sent", "u_deskew.far_locked", "u_deskew.locked", "u_monitor.flush_request", "u_monitor.heard", "u_monitor.link_up", "u_monitor.mark_locked", "u_monitor.relock", "u_monitor.search", "u_monitor.send_probe", "u_rx_buffer.flush_ack", "u_rx_buffer.read_gray", "u_rx_buffer.write_gray", "u_rx_buffer.reset_pending", "u_tx_buffer.flush_ack", "u_tx_buffer.read_gray", "u_tx_buffer.reset_pending", "u_tx_buffer.write_gray"]
+reason = "single-bit status, handshake and reset-pending flags and the Gray-coded buffer pointers, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
