@@ -51,6 +51,15 @@ if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# FANOUT IN THE FLOW
+# The buffer read muxes' select bits each fan out to some 200 pins. Run L20 put 106 of them on one BUFx10 in a
+# 13 um square of the RX read mux, and the routed net reached 353 ps of slew at FF against the 320 ps limit,
+# 47% over its global-route estimate, because the router detoured through the pin-dense mux. The flow's
+# repair therefore splits every net at 64 loads.
+if {$mode eq "flow"} {
+    set_max_fanout 64 [current_design]
+}
+
 # TEST MODE
 # The tester changes scan_en only while every clock is stopped, so it is held constant in each sign-off
 # mode and has no timed path of its own in the flow.

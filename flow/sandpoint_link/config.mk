@@ -49,10 +49,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # ELECTRICAL REPAIR
 # Slew and capacitance are repaired with a margin: the fast corner's limits bind a few pins after routing
-# that met them at placement. In run L19 the RX buffer's read index fanned out to 106 pins from one BUFx10,
-# and the routed slew came out 21% over the placement estimate (329 ps at FF against 320), so the slew margin
-# is 25%.
-export SLEW_MARGIN     = 25
+# that met them at placement.
+export SLEW_MARGIN     = 15
 export CAP_MARGIN      = 10
 
 # PLACEMENT
