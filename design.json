@@ -119,11 +119,11 @@
       "+test=duplicate",
       "+test=reset_alone",
       "+test=reset_sweep",
-      "+test=reset_together",
       "+test=far_reset",
       "+test=restart",
       "+test=link_fail",
-      "+test=link_ctrl"
+      "+test=link_ctrl",
+      "+test=clock_stop_reset"
     ]
   },
   "spec": "doc/spec.rst",

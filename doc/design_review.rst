@@ -73,7 +73,7 @@ First review
      - ``link_up`` is low while either side is in reset and rises only when both are out and the TX buffer is
        empty. The sprayer reloads the link's credits when ``link_up`` rises, and the in-flight store resends the
        link's entries.
-     - ``+test=reset_alone``, ``+test=reset_sweep``, ``+test=reset_together``
+     - ``+test=reset_alone``, ``+test=reset_sweep`` (each reset alone, then all together)
    * - 8
      - Die X's core reset restarts its sequences at 0 while die Y expects 0x37. Y drops every new flit, X drops
        every flit that Y resends, and only a reset of both dies recovers.

@@ -68,6 +68,8 @@ module far_die (
   bit          count_restart [4];            // count words from the dut from 0 at each bring-up, as the top does
   logic [3:0]  hold_acks = 4'h0;             // RESTART_ACKs owed on these links wait
   real         held_ns [16];                 // since then a flit for this destination waits at the sprayer
+  real         core_stop_ns = -1.0e9;        // the dut's core clock last stopped
+  real         core_run_ns = -1.0e9;         // and ran again, far ahead while it is stopped
 
   // LINK STATE
   link_state_t state [4];
@@ -124,6 +126,8 @@ module far_die (
   real          flows_ns;                    // flows last cleared or restart completed
   real          report_ns [16][256];         // first CONTROL sent with expected[d] = s
   real          first_ns [16][256];          // first DATA word of (d, s) from the dut
+  real          original_ns [16][256];       // and the first without the resend flag
+  int           original_link [16][256];
   bit           first_resent [16][256];
   int           rx_link [16][256];           // link of its last arrival
   real          rx_ns [16][256];
@@ -298,6 +302,7 @@ module far_die (
       for (int s = 0; s < 256; s++) begin
         report_ns[d][s] = -1.0;
         first_ns[d][s] = -1.0;
+        original_ns[d][s] = -1.0;
         rx_ns[d][s] = -1.0;
       end
     end
@@ -350,6 +355,26 @@ module far_die (
   // and its pipelines was sent after the dut's core reset.
   function automatic bit fresh(int link);
     return $realtime > dut_reset_ns + (latency_in[link] + 8) * 2.5 + 60.0 * core_ns;
+  endfunction
+
+  // A stopped core clock of the dut holds back its CONTROL words, and its RX buffers take only EB_DEPTH words
+  // each meanwhile. Words dropped then raise the offset between the words sent and the count, so the upper bound
+  // of that offset starts afresh.
+  function automatic void note_core_stop();
+    core_stop_ns = $realtime;
+    core_run_ns = 1.0e15;
+    for (int link = 0; link < 4; link++) begin
+      offset_high[link] = 64'sd1000000000;
+    end
+  endfunction
+
+  function automatic void note_core_run();
+    core_run_ns = $realtime;
+  endfunction
+
+  // A gap in the dut's words from since to now may hold the core clock stop
+  function automatic bit spans_core_stop(int link, real since);
+    return $realtime > core_stop_ns && since < core_run_ns + copy_lag(link);
   endfunction
 
   // The dut sends CONTROL at least every 40 core cycles. Its word may wait behind a full TX buffer
@@ -475,7 +500,7 @@ module far_die (
       end
       default: begin
         if (!down_allowed[link] && synced[link] && now - up_since_ns[link] > 300.0 * core_ns &&
-            now - cadence_ns[link] > ctrl_gap_ns()) begin
+            now - cadence_ns[link] > ctrl_gap_ns() && !spans_core_stop(link, cadence_ns[link])) begin
           bench_error($sformatf("far die: no CONTROL or RESTART from the dut on link %0d for %0.1f ns", link,
                                 now - cadence_ns[link]));
           cadence_ns[link] = now;
@@ -589,6 +614,14 @@ module far_die (
     count_last_ns[link] = now;
     low = count_at(link, now - count_lag_max(link)) - count_unwrapped[link];
     high = count_at(link, now - count_lag_min(link)) - count_unwrapped[link];
+    // Around a core clock stop the count lags by up to the stop, so it is held only to the words sent
+    if (now > core_stop_ns && now < core_run_ns + count_lag_max(link)) begin
+      if (high < offset_low[link]) begin
+        bench_error($sformatf("far die: CONTROL word on link %0d counts %0d after a core clock stop, %0d more %s",
+                              link, count, offset_low[link] - high, "than the words sent: words counted twice"));
+      end
+      return;
+    end
     if (high < offset_low[link] || low > offset_high[link]) begin
       bench_error($sformatf("far die: CONTROL word on link %0d counts %0d, %0d to %0d short of the words sent; %s",
                             link, count, low, high,
@@ -625,7 +658,7 @@ module far_die (
   function automatic void check_cadence(int link);
     real gap;
     real limit;
-    if (cadence_valid[link] && !dut_tx_garbage) begin
+    if (cadence_valid[link] && !dut_tx_garbage && !spans_core_stop(link, last_cadence_ns[link])) begin
       gap = $realtime - last_cadence_ns[link];
       limit = 40.0 * core_ns + ((busy_run[link] > 14 ? 14 : busy_run[link]) + 3) * 2.5;
       if (gap > limit) begin
@@ -693,6 +726,10 @@ module far_die (
   endfunction
 
   function automatic void note_arrival(int link, int dest, logic [7:0] seq, bit resent);
+    if (!resent && original_ns[dest][seq] < 0.0) begin
+      original_ns[dest][seq] = $realtime;
+      original_link[dest][seq] = link;
+    end
     if (first_ns[dest][seq] < 0.0) begin
       first_ns[dest][seq] = $realtime;
       first_resent[dest][seq] = resent;
@@ -984,6 +1021,10 @@ module far_die (
     end
     if (word[140]) begin
       check_copy(link, dest, seq);
+    end else if (original_ns[dest][seq] >= 0.0) begin
+      bench_error($sformatf("far die: DATA dest %0d seq %0d on link %0d without the resend flag, %s", dest, seq, link,
+                            $sformatf("the second such word, the first came on link %0d %0.1f ns before",
+                                      original_link[dest][seq], $realtime - original_ns[dest][seq])));
     end
     note_arrival(link, dest, seq, word[140]);
     // The dut's window ends 16 past a pointer that this die sent, so a flit ahead of it shows a stale pointer
@@ -1009,6 +1050,7 @@ module far_die (
       ingress_board.deliver(slot_flit[dest][expected[dest] % 16]);
       expected[dest]++;
       first_ns[dest][8'(expected[dest] + 8'd64)] = -1.0;     // free for its next lap
+      original_ns[dest][8'(expected[dest] + 8'd64)] = -1.0;
     end
   endfunction
 

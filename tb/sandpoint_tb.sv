@@ -11,6 +11,7 @@ module sandpoint_tb;
   real  rx_ppm [4] = '{300.0, -300.0, 110.0, -170.0};
   real  rx_phase_ns [4] = '{0.37, 1.19, 1.83, 0.05};
   bit   rx_clock_run [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  bit   core_clock_run = 1'b1;
 
   logic       core_clk = 1'b0;
   logic       tx_clk = 1'b0;
@@ -121,6 +122,8 @@ module sandpoint_tb;
 
   // CLOCK GENERATORS
   // Edges are placed against absolute time, so that a period finer than the time step keeps its average.
+  // A stopped core clock finishes its high phase and starts again on a rising edge of the same grid, so a stop
+  // never leaves a short pulse.
   initial begin
     real    start;
     longint edge_count;
@@ -133,7 +136,9 @@ module sandpoint_tb;
     forever begin
       edge_count++;
       #(start + edge_count * core_ns / 2.0 - $realtime);
-      core_clk = ~core_clk;
+      if (core_clk || (core_clock_run && edge_count % 2 == 1)) begin
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -261,6 +266,21 @@ module sandpoint_tb;
     rx_rst_n[link] = 1'b0;
     #(length_cycles * rx_ns(link));
     rx_rst_n[link] = 1'b1;
+  endtask
+
+  // CORE CLOCK STOP
+  // The mesh stop runs on core_clk too, so the fabric ports stand still with the core.
+  task automatic stop_core_clock();
+    @(posedge core_clk);
+    core_clock_run = 1'b0;
+    @(negedge core_clk);
+    u_far.note_core_stop();
+  endtask
+
+  task automatic run_core_clock();
+    core_clock_run = 1'b1;
+    @(posedge core_clk);
+    u_far.note_core_run();
   endtask
 
   // An access in the first core cycle after a reset ends: the request is queued before the falling edge at which
@@ -867,6 +887,7 @@ module sandpoint_tb;
       "reset_alone": test_reset_alone();
       "reset_sweep": test_reset_sweep();
       "reset_together": test_reset_together();
+      "clock_stop_reset": test_clock_stop_reset();
       "far_reset": test_far_reset();
       "restart": test_restart();
       "restart_ack": test_restart_ack();

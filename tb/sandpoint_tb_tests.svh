@@ -621,16 +621,16 @@ task automatic test_reset_sweep();
     bench_error($sformatf("reset_sweep: %0d far die flits lost, the far die counted %0d", egress_board.lost,
                           u_far.lost_flits));
   end
+
+  // then all six together
+  watchdog_cycles += 30000;
+  together_sweep();
 endtask
 
 // RESETS AT MINIMUM LENGTH, TOGETHER
 // All six resets start together, with the core reset shifted by up to 2.1 ns, from a sweep of 24 phases.
-task automatic test_reset_together();
+task automatic together_sweep();
   real shift;
-  watchdog_cycles = 30000;
-  set_skews();
-  moderate_latencies();
-  start_up();
   set_traffic(1000, 1000);
 
   for (int step = 0; step < 24; step++) begin
@@ -663,6 +663,171 @@ task automatic test_reset_together();
   if (egress_board.lost > u_far.lost_flits) begin
     bench_error($sformatf("reset_together: %0d far die flits lost, the far die counted %0d", egress_board.lost,
                           u_far.lost_flits));
+  end
+endtask
+
+task automatic test_reset_together();
+  watchdog_cycles = 30000;
+  set_skews();
+  moderate_latencies();
+  start_up();
+  together_sweep();
+endtask
+
+// RESETS WHILE THE CORE CLOCK IS STOPPED
+// The core clock stops, a tx reset or the rx reset of one link begins and ends while it stands, and the core
+// clock then runs again. Each affected link must still go down once, with link_up low by the third core edge
+// after the restart, retrain and lose or repeat no flit. The gaps and the reset length are drawn for each round:
+// 1 to 4 cycles of the reset's clock from the stop to the reset, 8 to 11 cycles of reset, and 2 to 8 cycles
+// from its end to the restart. Two rounds in three reset the rx side of one link, the links taking turns in a
+// seeded order, and every third round resets the tx side.
+//
+// Before an rx reset the far die holds back its words on that link until WORDS_RECEIVED has been read, so that
+// no word can reach rxc between the read and the stop. It sends again just early enough for its first word to
+// reach the RX buffer after the stop. The buffer is flushed by the reset, so WORDS_RECEIVED must read the same
+// after the restart, and a word delivered again from the buffer would raise it.
+localparam int STOP_ROUNDS = 24;
+
+// Posted on the first edge after the restart, the read is offered at the next falling edge and taken at fin on
+// edge 2. The top answers a STATUS read with link_up as the partition drove it one edge after the read was taken,
+// because the packet waits an edge in the ingress buffer and is decoded at the next while link_up passes the
+// top's port register. The answer therefore shows link_up after edge 3.
+task automatic status_at_restart(output logic [31:0] value, input string what);
+  logic [7:0] tag;
+  int         waited;
+  if (u_mesh.cfg_credits == 0 || u_mesh.cfg_queue.size() > 0) begin
+    bench_error($sformatf("%s: the mesh stop cannot offer the STATUS read at the restart", what));
+  end
+  tag = u_mesh.post_cfg(TOP, 1'b0, REG_STATUS, '0);
+  repeat (2) @(negedge core_clk);
+  #0.01;
+  if (u_mesh.cfg_queue.size() > 0) begin
+    bench_error($sformatf("%s: the STATUS read was not taken at fin on the second edge after the restart", what));
+  end
+  waited = 0;
+  while (!u_mesh.cfg_done[tag] && waited < 200) begin
+    cycles(1);
+    waited++;
+  end
+  if (!u_mesh.cfg_done[tag]) begin
+    bench_error($sformatf("%s: no response to the STATUS read posted at the restart", what));
+  end
+  value = u_mesh.cfg_data[tag];
+endtask
+
+task automatic clock_stop_round(bit tx_side, int link);
+  string       what;
+  logic [3:0]  affected;
+  int          start_cycles;
+  int          reset_cycles;
+  int          run_cycles;
+  int          downs_before [4];
+  int          downs_after [4];
+  logic [31:0] words_before;
+  logic [31:0] words_after;
+  logic [31:0] status;
+  real         far_lead_ns;
+  affected = tx_side ? 4'hF : 4'(1 << link);
+  what = tx_side ? "clock stop, tx reset" : $sformatf("clock stop, rx reset of link %0d", link);
+  start_cycles = 1 + rng.below(4);
+  reset_cycles = 8 + rng.below(4);
+  run_cycles = 2 + rng.below(7);
+
+  cycles(150 + rng.below(250));
+  read_down_counts(downs_before);
+  disturb(affected);
+
+  // The far die starts again one pipe and lane skew ahead of the stop, so that its first word is whole at the
+  // pins about when the clock stops and is written into the RX buffer only after that.
+  if (!tx_side) begin
+    u_far.silent[link] = 1'b1;
+    cycles(60);
+    read_reg(link, REG_WORDS_RECEIVED, words_before);
+    cycles(rng.below(12));
+    u_far.silent[link] = 1'b0;
+    far_lead_ns = (u_far.latency_out[link] + u_far.largest_skew(link)) * rx_ns(link) - 1.5 * core_ns;
+    #(far_lead_ns > 0.0 ? far_lead_ns : 0.0);
+  end
+
+  // stop, reset, restart
+  stop_core_clock();
+  if (tx_side) begin
+    repeat (start_cycles) @(posedge tx_clk);
+    #0.3;
+    pulse_tx_reset(reset_cycles);
+    repeat (run_cycles) @(posedge tx_clk);
+  end else begin
+    repeat (start_cycles) @(posedge rx_clk[link]);
+    #0.3;
+    pulse_rx_reset(link, reset_cycles);
+    repeat (run_cycles) @(posedge rx_clk[link]);
+  end
+  run_core_clock();
+  status_at_restart(status, what);
+  if (status[3:0] != ~affected) begin
+    bench_error($sformatf("%s: link_up is %b at the third core edge after the restart, expected %b", what,
+                          status[3:0], ~affected));
+  end
+  if (!tx_side) begin
+    read_reg(link, REG_WORDS_RECEIVED, words_after);
+    if (words_after != words_before) begin
+      bench_error($sformatf("%s: WORDS_RECEIVED of link %0d went from %0d to %0d across the stop, %s", what,
+                            link, words_before, words_after, "though the reset flushed every word not yet on rxc"));
+    end
+  end
+
+  recover(4000, what);
+  cycles(200);
+  read_down_counts(downs_after);
+  for (int other = 0; other < 4; other++) begin
+    if (downs_after[other] != downs_before[other] + int'(affected[other])) begin
+      bench_error($sformatf("%s: DOWN_COUNT of link %0d went from %0d to %0d", what, other, downs_before[other],
+                            downs_after[other]));
+    end
+  end
+  check_causes(affected, what);
+  $display("NOTE %s: %0d cycles to the reset, %0d of reset, %0d to the restart, done at %0.1f ns", what,
+           start_cycles, reset_cycles, run_cycles, $realtime);
+endtask
+
+task automatic test_clock_stop_reset();
+  int     order [4];
+  int     pick;
+  int     swap;
+  int     rx_rounds;
+  longint restarts;
+  watchdog_cycles = 45000;
+  set_skews();
+  moderate_latencies();
+  start_up();
+  restarts = u_far.restarts;
+  set_traffic(1000, 1000);
+
+  for (int link = 0; link < 4; link++) begin
+    order[link] = link;
+  end
+  for (int link = 3; link > 0; link--) begin
+    pick = rng.below(link + 1);
+    swap = order[link];
+    order[link] = order[pick];
+    order[pick] = swap;
+  end
+  rx_rounds = 0;
+  for (int round = 0; round < STOP_ROUNDS; round++) begin
+    if (round % 3 == 2) begin
+      clock_stop_round(1'b1, 0);
+    end else begin
+      clock_stop_round(1'b0, order[rx_rounds % 4]);
+      rx_rounds++;
+    end
+  end
+
+  drain(4000, "clock_stop_reset");
+  check_counters("clock_stop_reset");
+  expect_reg(TOP, REG_LOST_FLITS, 32'd0, "clock_stop_reset");
+  if (u_far.restarts != restarts || egress_board.lost != 0 || ingress_board.lost != 0) begin
+    bench_error($sformatf("clock_stop_reset: %0d far die restarts, %0d flits lost to the dut and %0d from it",
+                          u_far.restarts - restarts, egress_board.lost, ingress_board.lost));
   end
 endtask
 
