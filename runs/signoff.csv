@@ -24,16 +24,16 @@ sandpoint,synth_cells,41690
 sandpoint,timed_endpoints,45902
 sandpoint,wire_length_um,766006
 sandpoint_link,bench_cycles,30429
-sandpoint_link,cell_area_um2,3622.37
+sandpoint_link,cell_area_um2,3611.23
 sandpoint_link,core_area_um2,6275.47
 sandpoint_link,die_area_um2,6622.35
-sandpoint_link,excepted_endpoints,5931
+sandpoint_link,excepted_endpoints,5942
 sandpoint_link,exceptions,10
-sandpoint_link,hold_slack_ns,0.00043
+sandpoint_link,hold_slack_ns,0.00408
 sandpoint_link,max_delays_ns,0.85
 sandpoint_link,period_ns,0.941
-sandpoint_link,power_mw,6.98839
-sandpoint_link,setup_slack_ns,0.019831
-sandpoint_link,synth_cells,18828
-sandpoint_link,timed_endpoints,22828
-sandpoint_link,wire_length_um,109147
+sandpoint_link,power_mw,6.93823
+sandpoint_link,setup_slack_ns,0.01248
+sandpoint_link,synth_cells,18829
+sandpoint_link,timed_endpoints,22852
+sandpoint_link,wire_length_um,108490
