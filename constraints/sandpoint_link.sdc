@@ -52,10 +52,10 @@ if {$tree_built} {
 }
 
 # FANOUT IN THE FLOW
-# The buffer read muxes' select bits each fan out to some 200 pins. Run L20 put 106 of them on one BUFx10 in a
-# 13 um square of the RX read mux, and the routed net reached 353 ps of slew at FF against the 320 ps limit,
-# 47% over its global-route estimate, because the router detoured through the pin-dense mux. The flow's
-# repair therefore splits every net at 64 loads.
+# The buffer read muxes' select bits each fan out to some 200 pins. Runs L19 and L20 put 106 of them on one
+# BUFx10 in a 13 um square of the RX read mux, which no slew repair split at a margin of 15% or 25%, and the
+# routed net reached 353 ps of slew at FF against the 320 ps limit. The flow's repair therefore splits every
+# net at 64 loads.
 if {$mode eq "flow"} {
     set_max_fanout 64 [current_design]
 }

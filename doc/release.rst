@@ -8,11 +8,12 @@ made.** This page says what it contains, which run stands nearest to it, and wha
 Contents
 --------
 
-- RTL under ``rtl/``, frozen at commit f6140fa, with the top's outline of 400.032 x 200.07 um, and three changes
+- RTL under ``rtl/``, frozen at commit f6140fa, with the top's outline of 400.032 x 200.07 um, and four changes
   since, each from a failing test or a report: the restart answer rule (runs/restart_answer.rst), a read
-  address register per reorder bank (runs/top_setup.rst), and commit 22f99ed at both levels (the RESTART flag
+  address register per reorder bank (runs/top_setup.rst), commit 22f99ed at both levels (the RESTART flag
   and slot kind from one completion state, the training mark held until the lock drops, the TX side's
-  agreeing samples of the link state).
+  agreeing samples of the link state), and commit 12cb42b in the partition (a tx or rx reset held in its
+  domain until the core's next flush, so that a reset during a stopped ``core_clk`` takes the link down).
 - The benches (``tb/``), the protocol models and reference model (``model/``), the planted test fault
   (``tests/faults/``).
 - The constraints of both modes, ``func`` and ``shift``, one SDC a level (``constraints/``).
@@ -27,6 +28,10 @@ Contents
 The candidate run
 -----------------
 
+The head's RTL (12cb42b) and flow are being built by make signoff S13 (runs/make_signoff.rst). Its partition,
+L21, passed sign-off; its top, T25, had not reached its ECO when this page was last changed. Until S13 ends,
+the nearest run to a release is that of the previous RTL, below.
+
 Make signoff S12 built both levels from a clean clone of commit 22f99ed (runs/make_signoff.rst) and was
 stopped in the top's ECO routing. Run E21 then ran ``make top-eco`` at commit 335ac2a, which restarts the ECO's
 route step in a new session and adds a second ECO round, in S12's checkout and build folder, and finished the
@@ -40,8 +45,8 @@ S12 with E21 is not one clean run of one commit, so it cannot be the release run
      - run
      - verdict
    * - ``sandpoint_link``
-     - L18
-     - ``SIGNOFF PASS sandpoint_link: 28 passed``
+     - L18 (L21 on the head's RTL)
+     - ``SIGNOFF PASS sandpoint_link: 28 passed`` (both)
    * - ``sandpoint``
      - E21
      - ``SIGNOFF PASS sandpoint: 31 passed`` (at 3a7ee12). E20, the same layout, at 335ac2a: ``SIGNOFF FAIL
@@ -56,8 +61,10 @@ Each is a row of signoff/pending or a project check; the README's open items giv
 - ``rtl`` gave two outcomes on one netlist: E20's sign-off left the sprayer's credit registers unmatched,
   and E19's and E21's matched them; no cause in the design has been found.
 - ``clock-report``: flat core_clk insertion and skew (E20: 492.4 to 828.4 ps, 272.6 ps at SS), missed by
-  three attempts at the tree structure.
-- ``flat-timing``: two chain hand-offs between partitions at -33.9 and -3.3 ps at SS on E20.
+  three attempts at the tree structure. One register alone set the maximum on E20; the head's flow keeps clock
+  gate copies off both sides of an SRAM, which removes that case (b21a2e2), and S13 will measure it.
+- ``flat-timing``: two chain hand-offs between partitions at -33.9 and -3.3 ps at SS on E20. The head's flow
+  buffers every hand-off between partitions midway (b21a2e2), measured in S13.
 - ``handoff``: the top's Liberty views are optimistic at the outputs by more than 10 ps on 1,848 of 12,480
   checks at SS on E20, because a view keeps one clock-to-output delay per arc.
 - port skew (sign-off ``clocks``): met on E20 (32.3 ps against 47.05), missed on T23; it depends on the

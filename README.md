@@ -17,24 +17,21 @@ on its routed database, as `make pictures` does): the four link partitions under
 north edge, the eight bank SRAMs in pairs below them, the in-flight store's two SRAMs at the east edge,
 receive-side logic blue, send-side red, the merge orange.
 
-**Both levels pass sign-off, but the design is not signed off, and release 1.0 has not been made.** The two
-passes come from S12's partition and from E21's top, not from one clean `make signoff`, and three of the
-project's own checks fail (below). The latest whole `make signoff` is S12, which
-built both levels from the RTL of commit 22f99ed (runs/make_signoff.rst). It was stopped in the top's ECO
-routing. The ECO stage now restarts its route step in a new session (1f4a88e) and runs a second round on the
-first round's result (335ac2a), and run E21, `make top-eco` at 335ac2a in S12's build folder, finished the top
-from S12's routed top T24 (runs/top_eco.rst).
+**The design is not signed off, and release 1.0 has not been made.** Commit 12cb42b changed the partition's RTL
+so that a tx or rx reset that begins and ends while `core_clk` is stopped still takes the links down, and
+b21a2e2 changed the top's flow for the flat clock and chain hand-off misses. Make signoff S13 builds both levels
+from that head (runs/make_signoff.rst). Its partition L21 passed sign-off; its top T25 was in global routing
+when this was written, so no top of the head's RTL has been routed or signed off yet.
 
-- The partition (run L18) is signed off: `SIGNOFF PASS sandpoint_link: 28 passed`.
-- The top (run E21) is signed off: `SIGNOFF PASS sandpoint: 31 passed` (sign-off at commit 3a7ee12, whose
-  flow, constraints and sign-off configuration are the head's, signoff/pending aside). Both ECO rounds routed with 0 violations, and the layout is
-  identical to that of runs E19 and E20, which ran the same steps by hand. The sign-off of E20 at 335ac2a met every timing,
-  clock, electrical, IR, DRC, LVS, bench, coverage and mutant item and failed on `rtl`: the check left the
-  sprayer's credit registers unmatched and 1,107 registers with them, on a netlist that `equiv` and `gatesim`
-  pass and whose proof input is byte for byte that of E19, whose `rtl` passed (runs/top_eco.rst). It also
-  failed on two pending rows under which nothing failed, since removed. E21's own sign-off at 3a7ee12, on
-  the identical netlist, passed `rtl` (7 of 7) and every other check. Its `record` check compares with the
-  top's rows of runs/signoff.csv, which are T23's, and all figures lie within its tolerances.
+- The partition of the head's RTL (run L21) is signed off: `SIGNOFF PASS sandpoint_link: 28 passed` (after its
+  record rows were renewed, runs/make_signoff.rst).
+- The latest top to pass sign-off is E21, built on the previous partition L18 (RTL of 22f99ed):
+  `SIGNOFF PASS sandpoint: 31 passed` (sign-off at commit 3a7ee12). Both ECO rounds routed with 0 violations,
+  and the layout is identical to that of runs E19 and E20, which ran the same steps by hand. The sign-off of E20
+  at 335ac2a met every timing, clock, electrical, IR, DRC, LVS, bench, coverage and mutant item and failed on
+  `rtl`: the check left the sprayer's credit registers unmatched and 1,107 registers with them, on a netlist
+  that `equiv` and `gatesim` pass and whose proof input is byte for byte that of E19, whose `rtl` passed
+  (runs/top_eco.rst). E21's own sign-off, on the identical netlist, passed `rtl` (7 of 7) and every other check.
 - The project's own checks on E20's sign-off folders (the same layout): `clock-report` fails on flat core_clk
   insertion and skew, `flat-timing` on two scan chain hand-offs between partitions (-33.9 ps at SS), and
   `gray-report`, `floorplan-figures`, `xreset` and `scan-shift-top` pass. `make handoff` writes every view and
@@ -43,22 +40,27 @@ from S12's routed top T24 (runs/top_eco.rst).
 doc/release.rst says what a release 1.0 would contain and what stands between it and this run.
 
 RTL freeze: the RTL is frozen at commit f6140fa, and with it the top's outline, 400.032 x 200.07 um (doc/spec.rst,
-Floorplan). Later RTL changes need a reason from a report, a review or a failing test. Three have been made:
+Floorplan). Later RTL changes need a reason from a report, a review or a failing test. Four have been made:
 the restart answer rule of commit c249460, from a failing `gatesim` case (runs/restart_answer.rst); a read
-address register per reorder bank, from T19's setup report (runs/top_setup.rst); and commit 22f99ed at both
-levels, from two bench checks that failed at every bring-up. There the kind of a control slot and its RESTART
+address register per reorder bank, from T19's setup report (runs/top_setup.rst); commit 22f99ed at both
+levels, from two bench checks that failed at every bring-up (the kind of a control slot and its RESTART
 flag come from one completion state, the training mark holds from the lock until the lock is dropped, and the
-TX side takes the core's link state only when two successive samples agree. S12 laid both levels out again
-from that RTL, so no ECO script or patch was written for it; `flow/sandpoint/eco.tcl` is the flow's own ECO
-stage and runs in every `make signoff`.
+TX side takes the core's link state only when two successive samples agree); and commit 12cb42b in the
+partition, from a case found by reasoning that the top bench's `+test=clock_stop_reset` now fails on the RTL
+before it. There a tx or rx reset stays flagged in its own domain until the core's next flush, so that it takes
+the link down even when `core_clk` was stopped through the whole reset. Each change is laid out again from the
+RTL in a whole `make signoff`, so no ECO script or patch was written for any of them; `flow/sandpoint/eco.tcl`
+is the flow's own ECO stage and runs in every `make signoff`.
 
 Targets and results
 -------------------
 
-Run L18 is S12's partition (commit 22f99ed, signed off from 9eca749), with sign-off's figures. T24 is S12's
-top before its ECO, and E21 the top after both ECO rounds (`make top-eco` at 335ac2a). E20 is the same layout
-made by hand, and its sign-off at 335ac2a and the project's checks on that sign-off's folders give the top's
-figures; E21's sign-off read the same slacks, power and wire length. Rows whose source is S11 (T23) were not measured again. Top figures rest on the SRAMs'
+Run L21 is S13's partition, built from the head's RTL (commit d92f884 for its flow), with sign-off's figures.
+The top's rows still come from the top built on the previous partition, L18 of S12 (RTL of 22f99ed): T24 is
+S12's top before its ECO, and E21 the top after both ECO rounds (`make top-eco` at 335ac2a). E20 is the same
+layout made by hand, and its sign-off at 335ac2a and the project's checks on that sign-off's folders give the
+top's figures; E21's sign-off read the same slacks, power and wire length. Rows that add both levels use L18
+with E20. Rows whose source is S11 (T23) were not measured again. Top figures rest on the SRAMs'
 typical-only timing views and are estimates (sign-off notes it on each).
 
 | target | specification | measured | source |
@@ -67,32 +69,32 @@ typical-only timing views and are estimates (sign-off notes it on each).
 | one-way traffic | full rate, no link down | 1,000 and 1,000 | top bench `+test=oneway`, CI at 9eca749 (`signoff run --only bench`) |
 | one destination alone | derived, window of 16 | 202 flits per 1,000 cycles at ingress, 223 at egress (links of 24 to 84 cycles one way) | top bench `+test=oneway`, CI at 9eca749 (`signoff run --only bench`) |
 | in-order latency | at most 7 core cycles from the partition's port register | 6 cycles, every link to every destination (64 flits), bound asserted on each | top bench (`FIGURE inorder_latency_cycles`), CI at 9eca749 (`signoff run --only bench`) |
-| partition cells | about 23,000 placed | 17,684 logic cells, 22,814 placed with taps, fill aside; `EB_DEPTH` 12 | sign-off L18 |
+| partition cells | about 23,000 placed | 17,705 logic cells, 22,631 placed with taps, fill aside; `EB_DEPTH` 12 | sign-off L21 |
 | top's own cells | about 17,000 (the amended plan: about 37,000 logic) | 37,975 logic cells, buffers and ties aside (41,523 from synthesis); 53,969 placed with the 1,280 strip buffers, the clock gate copies, repair and ECO cells | sign-off E20 (`size`), `make floorplan-figures` on E20 |
 | cells, both levels | about 109,000 placed | 108,711 logic cells (37,975 and 4 x 17,684); 145,225 placed with taps, repair and the strip buffers, fill aside | E20 and L18, `make floorplan-figures` on E20 |
-| partition utilization | 58% | 58.2% (sign-off) | L18 |
-| outlines (die area) | top 80,030 to 80,040 um2, partition 6,620 to 6,625 um2 | 400.032 x 200.07 um (80,034 um2), 81.216 x 81.54 um (6,622 um2) | sign-off `goals`, E20 and L18 |
+| partition utilization | 58% | 58.0% (sign-off) | L21 |
+| outlines (die area) | top 80,030 to 80,040 um2, partition 6,620 to 6,625 um2 | 400.032 x 200.07 um (80,034 um2), 81.216 x 81.54 um (6,622 um2) | sign-off `goals`, E20 and L21 |
 | channels between partitions | at most 12 um | 11.952 um | `make floorplan-figures` on E20 (335ac2a) |
 | SLVT share | at most 35% | partition 0.5%, top 5.4%, whole die 2.3% | `make floorplan-figures` on E20 (335ac2a) |
-| partition setup, SS / TT / FF | met | +19.8 / +117.3 / +171.3 ps (func) | L18 |
-| partition hold, SS / TT / FF | met | func +28.8 / +15.4 / +5.7 ps, shift +10.0 / +5.4 / +0.4 ps, with the 50 ps hold budget on the core-side outputs | L18 |
+| partition setup, SS / TT / FF | met | +12.5 / +112.5 / +168.3 ps (func) | L21 |
+| partition hold, SS / TT / FF | met | +19.4 / +11.2 / +4.1 ps in both modes, with the 50 ps hold budget on the core-side outputs | L21 |
 | top global route | no overflow | 0 overflow, 902.0 mm; the repair after it ended with setup met and hold at its 10 ps margin on estimates | T24 flow log (S12) |
 | top routed | DRC and LVS clean | 773.1 mm of wire; 0 router violations before the ECO (T24) and after each ECO round; DRC, LVS, routing and grid pass | T24, E21; sign-off E20 |
 | top setup, SS / TT / FF | met | func 0.0 ps at SS (the lockup latch `scan_lockup7` borrowing; the worst flip-flop endpoint +27.3 ps), +64.8 ps at TT, +115.8 ps at FF; shift met | sign-off E20 |
 | top hold, SS / TT / FF | met | func +19.6 / +13.5 / +7.0 ps, shift +14.6 / +11.7 / +7.0 ps | sign-off E20 |
 | flat timing, func and shift | as the views' | func setup -33.9 ps at SS on one chain hand-off bounded at 850 ps, -3.3 ps on another, then 0.0 ps (a lockup latch borrowing); hold +13.6 / +5.4 ps (SS / FF); shift met | `make flat-timing` at 335ac2a on E20's folders |
 | clock insertion and skew, flat, SS / FF | core and tx within 600 ps of the top pin, skew 100; rx within 350 of the partition pin, skew 80 | core_clk 492.4 to 828.4 ps, skew 272.6 (FF 290.9 to 514.2, 187.2), missed; tx_clk 239.6 to 367.2, skew 91.0 (FF 79.1), met; rx met | `make clock-report` at 335ac2a on E20's folders |
-| clock-pin slew at TT | 60 ps | top 41.0 ps; partition 37.9 ps | sign-off E20; L18 |
+| clock-pin slew at TT | 60 ps | top 41.0 ps; partition 44.0 ps | sign-off E20; L21 |
 | port skew (fabric port registers) | sign-off's bound, 47.05 ps | 32.3 ps at SS, 25.4 at TT, 21.4 at FF (sign-off `clocks`); T23 missed it at 62.3 ps | sign-off E20; S11 |
 | Gray buses, routed | 850 ps per bit, 150 ps spread | all 16 pass: worst bit 207.8 ps, spread 23.2 ps (SS) | `make gray-report` at 335ac2a on E20's folders |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.108%; top at three bump phases, worst rail: 1.89% as modelled, 1.89% with the rails swapped, 1.90% with the rows shifted half a pitch | L18, sign-off E20 and `make ir-phases` at 335ac2a on E20 |
-| power (workload) | for the record | partition 6.99 mW; top 114.2 mW with each partition at its run's figure (estimate) | L18, sign-off E20 |
-| coverage | 90% lines and branches | partition 99.1% / 97.3%, top 99.6% / 98.5% | L18, sign-off E20 |
-| mutants | 26 of 30, 14 of 20 at each level | partition 30 of 30, 20 of 20; top 28 of 30, 18 of 20 | L18, sign-off E20 |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.152%; top at three bump phases, worst rail: 1.89% as modelled, 1.89% with the rails swapped, 1.90% with the rows shifted half a pitch | L21, sign-off E20 and `make ir-phases` at 335ac2a on E20 |
+| power (workload) | for the record | partition 6.94 mW; top 114.2 mW with each partition at L18's figure, 6.99 mW (estimate) | L21, sign-off E20 |
+| coverage | 90% lines and branches | partition 99.1% / 97.4%, top 99.6% / 98.5% | L21, sign-off E20 |
+| mutants | 26 of 30, 14 of 20 at each level | partition 30 of 30, 20 of 20; top 28 of 30, 18 of 20 | L21, sign-off E20 |
 | scan shift | every chain shifts | partition 8 chains, 1,626 shift cycles, pass; top 8 chains through the top and all four partitions, 8,872 shift cycles, pass | `make scan-shift-link` in S11, `make scan-shift-top` at 335ac2a on E20's netlist |
 | four-state reset | no control output unknown | partition RTL and netlist pass, top RTL passes | `make xreset` at 335ac2a |
-| partition clock insertion at SS | core and tx 250 ps of the 600, rx at most 350 | core 220, tx 128, rx 207 ps (sign-off mean arrivals) | L18 |
-| partition DRC, LVS | no class beyond a stock block's | pass, pass | L18 |
+| partition clock insertion at SS | core and tx 250 ps of the 600, rx at most 350 | core 217, tx 127, rx 203 ps (sign-off mean arrivals) | L21 |
+| partition DRC, LVS | no class beyond a stock block's | pass, pass | L21 |
 
 
 Sign-off
@@ -156,7 +158,13 @@ Each of these is open. None has been hidden by a waiver.
   partitions, which sit on its macro tree about 350 ps after the clock mux. Three different structures have
   missed the target at the tree stage: a scripted trunk with local trees (T16, runs/top_tree.rst), the
   partitions on a trunk of their own (C5 and C6, runs/partition_clock.rst) and a tree without insertion delay
-  fed by that trunk (C7). On E20 it reads 492.4 to 828.4 ps with 272.6 ps of skew at SS.
+  fed by that trunk (C7). On E20 it reads 492.4 to 828.4 ps with 272.6 ps of skew at SS (187.2 ps at FF).
+  One register set that maximum: a clock gate copy west of bank 3's 256x128 drove an arrival register east
+  of it, the leaf was routed around the SRAM, and the ECO's slew buffer left the register at 828.4 ps, 110 ps
+  after the next top register (719.0 ps). Without it the figures read about 163 ps of skew at SS and 112 ps
+  at FF (a scratch reading of E20's sign-off parasitics, not a run of `make clock-report`). Since b21a2e2 no
+  clock gate copy spans an SRAM, and each chain hand-off between partitions, where flat timing missed by
+  33.9 ps, has a buffer midway. Neither has been measured on a routed top yet (S13).
   tx_clk skew depends on the routing (T22 133.7 ps, T23 93.8 ps, E20 91.0 ps at SS): the tree
   builder hangs `u_link2`'s and `u_link3`'s tx_clk pins on one BUFx12. A buffer for each partition's tx_clk pin,
   placed beside it by the clock script, is not yet in the flow. The rx clocks meet their targets.
@@ -215,15 +223,18 @@ Each of these is open. None has been hidden by a waiver.
   `LINK_CTRL` write or a lane skew change, and they do not catch a mark that never turns to locked. The RESTART_ACK sweep in the top's restart run lands each step
   within about 3 cycles of its aim, since the far die sends on its own word clock, so its second half stays at
   the edge that the first half found.
-- **Sizes against the plan:** the partition has 17,684 logic cells with `EB_DEPTH` at its largest accepted value,
-  and 22,814 placed (L18); the top's own logic is 37,975 cells in E20 (plan about 37,000 after the amendments). Nothing
+- **Sizes against the plan:** the partition has 17,705 logic cells with `EB_DEPTH` at its largest accepted value,
+  and 22,631 placed (L21); the top's own logic is 37,975 cells in E20 (plan about 37,000 after the amendments). Nothing
   was padded or cut.
 - **Known weaknesses:** a resend after a link failure also resends flits sent on that link after it came back
   (bandwidth only); the partition's sent-word count is not restarted at a bring-up while the top's received
   count is, which the acknowledge-stall detection tolerates (top bench `+test=link_fail`); no bench run
   toggles `scan_clk` functionally (scan shift is checked by `make scan-shift-*` on the netlists instead); the
   four-state check of the RTL missed two removed resets that the netlist check catches; the merge is placed
-  between banks 2 and 3, not between 1 and 2 as the plan says. Found by reasoning and not tested: if the core
-  clock is stopped for the whole of a tx or rx reset, the core side never sees that reset, and the link can
-  stay up after the far side's buffer pointer has returned to its first position; the specification does not
-  cover a core clock stopped during a side reset.
+  between banks 2 and 3, not between 1 and 2 as the plan says.
+- **Core clock stopped through a side reset.** `+test=clock_stop_reset` covers a tx reset, and an rx reset of
+  each link, that begins and ends while `core_clk` is stopped low, in full traffic. It reads `link_up` through a
+  status read timed by the top's configuration pipeline, checks exact repeats only on the reset rx link, and
+  does not cover a reset already under way when the clock stops, a stop during a flush handshake, a clock
+  stopped high, tx and rx resets in one stop, or gaps finer than one cycle of the reset's clock. To keep the
+  top bench at twelve runs, `+test=reset_sweep` now runs the resets-together sweep after its own.
