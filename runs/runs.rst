@@ -740,3 +740,51 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
      - 53,969 placed
      - 8,465.1
      - top_eco.rst
+   * - L19
+     - partition, in make signoff S13 (b21a2e2)
+     - 12cb42b
+     - GDS; SIGNOFF FAIL on crossings (the two reset-pending flags unlisted), electrical (32 pins at FF, 329.4 ps against 320) and record
+     - +15.0 (func SS)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 (router)
+     - not read
+     - 3,603.5
+     - make_signoff.rst
+   * - L20
+     - partition, S13 restarted at b930493 (slew margin 25%)
+     - 12cb42b
+     - GDS; SIGNOFF FAIL on electrical at every corner (50 pins at FF, 352.9 ps) and record
+     - +9.9 (func SS)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 (router)
+     - not read
+     - 3,606.0
+     - make_signoff.rst
+   * - L21
+     - partition, S13 restarted at d92f884 (fanout cap 64 in the flow)
+     - 12cb42b
+     - GDS; SIGNOFF FAIL on record alone (excepted endpoints), then SIGNOFF PASS (28 passed) with the rows renewed
+     - +12.5 (func SS)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 (router)
+     - 22,631
+     - 3,611.2
+     - make_signoff.rst
+   * - T25
+     - top, in make signoff S13 (d92f884)
+     - 12cb42b
+     - in global routing at this record; tree stage: setup met, hold -22.8 ps against the repair's 10 ps margin (estimates)
+     - 0 (estimates, tree stage)
+     - 0
+     - -22.8 (estimates)
+     - not reached
+     - not reached
+     - not read
+     - not read
+     - make_signoff.rst
