@@ -29,7 +29,8 @@ The candidate run
 -----------------
 
 The head's RTL (12cb42b) and flow are being built by make signoff S13 (runs/make_signoff.rst). Its partition,
-L21, passed sign-off; its top, T25, had not reached its ECO when this page was last changed. Until S13 ends,
+L21, passed sign-off; its top, T25, was stopped in the repair after global routing, with the chain
+hand-offs into the partitions 118.9 ps short of setup. Until S13 ends,
 the nearest run to a release is that of the previous RTL, below.
 
 Make signoff S12 built both levels from a clean clone of commit 22f99ed (runs/make_signoff.rst) and was
@@ -62,9 +63,10 @@ Each is a row of signoff/pending or a project check; the README's open items giv
   and E19's and E21's matched them; no cause in the design has been found.
 - ``clock-report``: flat core_clk insertion and skew (E20: 492.4 to 828.4 ps, 272.6 ps at SS), missed by
   three attempts at the tree structure. One register alone set the maximum on E20; the head's flow keeps clock
-  gate copies off both sides of an SRAM, which removes that case (b21a2e2), and S13 will measure it.
+  gate copies off both sides of an SRAM, which removes that case (b21a2e2); S13 stopped before a routed top could measure it.
 - ``flat-timing``: two chain hand-offs between partitions at -33.9 and -3.3 ps at SS on E20. The head's flow
-  buffers every hand-off between partitions midway (b21a2e2), measured in S13.
+  buffers every hand-off between partitions midway (b21a2e2); in S13's top the repair after global routing
+  then missed setup on three hand-offs by up to 118.9 ps, not yet explained.
 - ``handoff``: the top's Liberty views are optimistic at the outputs by more than 10 ps on 1,848 of 12,480
   checks at SS on E20, because a view keeps one clock-to-output delay per arc.
 - port skew (sign-off ``clocks``): met on E20 (32.3 ps against 47.05), missed on T23; it depends on the

@@ -779,11 +779,11 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
    * - T25
      - top, in make signoff S13 (d92f884)
      - 12cb42b
-     - in global routing at this record; tree stage: setup met, hold -22.8 ps against the repair's 10 ps margin (estimates)
-     - 0 (estimates, tree stage)
+     - global routing with 0 overflow (886.2 mm); its setup repair ended at -118.9 ps on the chain hand-offs (u_link2/scan_in[0]), and S13 was stopped in the hold repair
+     - -118.9 (estimates, after the repair)
+     - -343.4
+     - -79.9 (estimates, repair under way)
      - 0
-     - -22.8 (estimates)
-     - not reached
      - not reached
      - not read
      - not read

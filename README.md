@@ -20,8 +20,9 @@ receive-side logic blue, send-side red, the merge orange.
 **The design is not signed off, and release 1.0 has not been made.** Commit 12cb42b changed the partition's RTL
 so that a tx or rx reset that begins and ends while `core_clk` is stopped still takes the links down, and
 b21a2e2 changed the top's flow for the flat clock and chain hand-off misses. Make signoff S13 builds both levels
-from that head (runs/make_signoff.rst). Its partition L21 passed sign-off; its top T25 was in global routing
-when this was written, so no top of the head's RTL has been routed or signed off yet.
+from that head (runs/make_signoff.rst). Its partition L21 passed sign-off. Its top T25 was stopped in the repair after global
+routing (0 overflow), whose setup repair ended 118.9 ps short on the chain hand-offs into the partitions, where
+b21a2e2 had put a buffer midway; no top of the head's RTL has been routed or signed off yet.
 
 - The partition of the head's RTL (run L21) is signed off: `SIGNOFF PASS sandpoint_link: 28 passed` (after its
   record rows were renewed, runs/make_signoff.rst).
@@ -65,10 +66,10 @@ typical-only timing views and are estimates (sign-off notes it on each).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, one link down | 1,000 flits per 1,000 cycles at ingress and egress, for flits spread evenly over the 16 destinations (each once in every 16 flits). Random destinations run slower, see *Sandpoint-D2D specification*, Round trip and window | 1,000 and 1,000 | top bench `+test=workload`, CI at 9eca749 (`signoff run --only bench`) |
-| one-way traffic | full rate, no link down | 1,000 and 1,000 | top bench `+test=oneway`, CI at 9eca749 (`signoff run --only bench`) |
-| one destination alone | derived, window of 16 | 202 flits per 1,000 cycles at ingress, 223 at egress (links of 24 to 84 cycles one way) | top bench `+test=oneway`, CI at 9eca749 (`signoff run --only bench`) |
-| in-order latency | at most 7 core cycles from the partition's port register | 6 cycles, every link to every destination (64 flits), bound asserted on each | top bench (`FIGURE inorder_latency_cycles`), CI at 9eca749 (`signoff run --only bench`) |
+| throughput, one link down | 1,000 flits per 1,000 cycles at ingress and egress, for flits spread evenly over the 16 destinations (each once in every 16 flits). Random destinations run slower, see *Sandpoint-D2D specification*, Round trip and window | 1,000 and 1,000 | top bench `+test=workload`, CI at 9ce4a32 (`signoff run --only bench`) |
+| one-way traffic | full rate, no link down | 1,000 and 1,000 | top bench `+test=oneway`, CI at 9ce4a32 (`signoff run --only bench`) |
+| one destination alone | derived, window of 16 | 202 flits per 1,000 cycles at ingress, 223 at egress (links of 24 to 84 cycles one way) | top bench `+test=oneway`, CI at 9ce4a32 (`signoff run --only bench`) |
+| in-order latency | at most 7 core cycles from the partition's port register | 6 cycles, every link to every destination (64 flits), bound asserted on each | top bench (`FIGURE inorder_latency_cycles`), CI at 9ce4a32 (`signoff run --only bench`) |
 | partition cells | about 23,000 placed | 17,705 logic cells, 22,631 placed with taps, fill aside; `EB_DEPTH` 12 | sign-off L21 |
 | top's own cells | about 17,000 (the amended plan: about 37,000 logic) | 37,975 logic cells, buffers and ties aside (41,523 from synthesis); 53,969 placed with the 1,280 strip buffers, the clock gate copies, repair and ECO cells | sign-off E20 (`size`), `make floorplan-figures` on E20 |
 | cells, both levels | about 109,000 placed | 108,711 logic cells (37,975 and 4 x 17,684); 145,225 placed with taps, repair and the strip buffers, fill aside | E20 and L18, `make floorplan-figures` on E20 |
@@ -164,7 +165,9 @@ Each of these is open. None has been hidden by a waiver.
   after the next top register (719.0 ps). Without it the figures read about 163 ps of skew at SS and 112 ps
   at FF (a scratch reading of E20's sign-off parasitics, not a run of `make clock-report`). Since b21a2e2 no
   clock gate copy spans an SRAM, and each chain hand-off between partitions, where flat timing missed by
-  33.9 ps, has a buffer midway. Neither has been measured on a routed top yet (S13).
+  33.9 ps, has a buffer midway. Neither has been measured on a routed top yet. In S13's top T25 the repair
+  after global routing then missed setup by 118.9 ps at `u_link2/scan_in[0]` and two other hand-offs, which
+  T24 met without the buffers; the cause has not been read (runs/make_signoff.rst).
   tx_clk skew depends on the routing (T22 133.7 ps, T23 93.8 ps, E20 91.0 ps at SS): the tree
   builder hangs `u_link2`'s and `u_link3`'s tx_clk pins on one BUFx12. A buffer for each partition's tx_clk pin,
   placed beside it by the clock script, is not yet in the flow. The rx clocks meet their targets.
@@ -203,7 +206,7 @@ Each of these is open. None has been hidden by a waiver.
 - **Far die model.** The bench's far die still sends data on a link once it is synchronized, without waiting
   for its answer to our RESTART, so our side's drop of DATA on a link that is not yet synchronized stays
   exercised; it differs from the interface there alone.
-- **Surviving mutants.** Top bench at 9eca749 (CI) and in E20's sign-off, 28 of 30 and 18 of 20, within the bars. `reorder_bank`
+- **Surviving mutants.** Top bench at 9ce4a32 (CI) and in E20's sign-off, 28 of 30 and 18 of 20, within the bars. `reorder_bank`
   `distance[3]` and the RX buffer's `flush_ack` in `write_hold` are equivalent by reasoning (a comparison that
   reads only bits 7 to 4, and a cycle in which the write input is always 0). The third inverts bit 1 of a
   partition's synchronized RX read pointer (`sync_bit` stage 2, `u_link1`). Its only reader is the RX buffer's
