@@ -79,5 +79,6 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL     = flow/sandpoint/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL    = flow/sandpoint/clock_post.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/sandpoint/pre_global_route.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

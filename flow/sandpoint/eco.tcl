@@ -106,6 +106,8 @@ if {$step eq "edit"} {
     read_db $::env(ECO_SOURCE)/6_final.odb
     load_timing
     source $::env(FASTROUTE_TCL)
+    # M6's routing reserve as the flow's global route had it
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     write_wires $results/7_eco_wires_before.txt
