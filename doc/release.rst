@@ -28,10 +28,11 @@ Contents
 The candidate run
 -----------------
 
-The head's RTL (12cb42b) and flow are being built by make signoff S13 (runs/make_signoff.rst). Its partition,
-L21, passed sign-off; its top, T25, was stopped in the repair after global routing, with the chain
-hand-offs into the partitions 118.9 ps short of setup. Until S13 ends,
-the nearest run to a release is that of the previous RTL, below.
+The head's RTL (12cb42b) has been laid out at both levels (runs/make_signoff.rst): partition L21 in make signoff
+S13, signed off, and top T26 in S14, which took S13's placed and clock-built top T25 through global routing,
+detailed routing and both ECO rounds with the flow of b197bd6. T26's sign-off: SIGNOFF FAIL certain on ``slack`` (hold -0.2 ps at FF, one endpoint); 28 checks passed, and ``faults`` and ``record`` had not reported when these records were written (08:26, 2 h 7 min into the run). S13 with S14 is
+not one clean run of one commit, so neither can be the release run; the nearest signed-off top is that of the
+previous RTL, below.
 
 Make signoff S12 built both levels from a clean clone of commit 22f99ed (runs/make_signoff.rst) and was
 stopped in the top's ECO routing. Run E21 then ran ``make top-eco`` at commit 335ac2a, which restarts the ECO's
@@ -49,6 +50,9 @@ S12 with E21 is not one clean run of one commit, so it cannot be the release run
      - L18 (L21 on the head's RTL)
      - ``SIGNOFF PASS sandpoint_link: 28 passed`` (both)
    * - ``sandpoint``
+     - T26 (head's RTL)
+     - SIGNOFF FAIL certain on ``slack`` (hold -0.2 ps at FF, one endpoint); 28 checks passed, and ``faults`` and ``record`` had not reported when these records were written (08:26, 2 h 7 min into the run)
+   * - ``sandpoint``
      - E21
      - ``SIGNOFF PASS sandpoint: 31 passed`` (at 3a7ee12). E20, the same layout, at 335ac2a: ``SIGNOFF FAIL
        sandpoint (not signed off): 28 passed; failed: rtl, slack, record``, ``slack`` and ``record`` only on two
@@ -61,15 +65,14 @@ Each is a row of signoff/pending or a project check; the README's open items giv
 
 - ``rtl`` gave two outcomes on one netlist: E20's sign-off left the sprayer's credit registers unmatched,
   and E19's and E21's matched them; no cause in the design has been found.
-- ``clock-report``: flat core_clk insertion and skew (E20: 492.4 to 828.4 ps, 272.6 ps at SS), missed by
-  three attempts at the tree structure. One register alone set the maximum on E20; the head's flow keeps clock
-  gate copies off both sides of an SRAM, which removes that case (b21a2e2); S13 stopped before a routed top could measure it.
-- ``flat-timing``: two chain hand-offs between partitions at -33.9 and -3.3 ps at SS on E20. The head's flow
-  buffers every hand-off between partitions midway (b21a2e2); in S13's top the repair after global routing
-  then missed setup on three hand-offs by up to 118.9 ps, not yet explained.
+- ``clock-report``: flat core_clk insertion and skew (T26: 471.1 to 699.7 ps, 166.5 ps at SS; T23: 475.4 to
+  738.3 ps, 200.1 ps), missed by three attempts at the tree structure.
+- ``flat-timing``: four chain hand-offs between partitions, at most -10.4 ps at SS on T26 (T23: -7.1 ps, E20:
+  -33.9 ps), and hold at -1.2 ps (SS, a partition input) and -0.2 ps (FF).
+- ``slack``: T26's hold at FF misses by 0.2 ps on one endpoint after both ECO rounds.
 - ``handoff``: the top's Liberty views are optimistic at the outputs by more than 10 ps on 1,848 of 12,480
-  checks at SS on E20, because a view keeps one clock-to-output delay per arc.
-- port skew (sign-off ``clocks``): met on E20 (32.3 ps against 47.05), missed on T23; it depends on the
+  checks at SS on E20, because a view keeps one clock-to-output delay per arc; not run on T26.
+- port skew (sign-off ``clocks``): met on T26 and E20 (32.3 ps against 47.05), missed on T23; it depends on the
   routing of the core_clk trunk nets.
 
 What a release needs

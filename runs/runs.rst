@@ -788,3 +788,15 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
      - not read
      - not read
      - make_signoff.rst
+   * - T26
+     - top on L21, S14: T25's tree, then global routing, detailed routing and both ECO rounds with the flow of b197bd6 (no M6 routing reserve)
+     - 12cb42b
+     - GDS after both ECO rounds; sign-off FAIL on slack alone among the checks that reported (faults and record open when recorded)
+     - +18.4 (func SS)
+     - 0
+     - -0.2 (func FF, one endpoint)
+     - 0
+     - 0 (router); sign-off drc pass
+     - not read
+     - not read
+     - make_signoff.rst

@@ -12,31 +12,29 @@ hold at FF.
 
 ![Top, routed](runs/img/sandpoint_final.png)
 
-The top as routed in run E21 (S12's top T24 after both ECO rounds, commit 335ac2a; `scripts/layout_picture.py`
+The top as routed in run T26 (S14's top after both ECO rounds, commit b197bd6; `scripts/layout_picture.py`
 on its routed database, as `make pictures` does): the four link partitions under the PHY port strip on the
 north edge, the eight bank SRAMs in pairs below them, the in-flight store's two SRAMs at the east edge,
 receive-side logic blue, send-side red, the merge orange.
 
-**The design is not signed off, and release 1.0 has not been made.** Commit 12cb42b changed the partition's RTL
-so that a tx or rx reset that begins and ends while `core_clk` is stopped still takes the links down, and
-b21a2e2 changed the top's flow for the flat clock and chain hand-off misses. Make signoff S13 builds both levels
-from that head (runs/make_signoff.rst). Its partition L21 passed sign-off. Its top T25 was stopped in the repair after global
-routing (0 overflow), whose setup repair ended 118.9 ps short on the chain hand-offs into the partitions, where
-b21a2e2 had put a buffer midway; no top of the head's RTL has been routed or signed off yet.
+**The design is not signed off, and release 1.0 has not been made.** The head's RTL (partition changed in
+12cb42b) has been laid out at both levels: partition L21 (make signoff S13, signed off) and top T26 (S14: the
+flow of b197bd6 from S13's clock tree on, both ECO rounds, runs/make_signoff.rst). T26's sign-off fails on one
+hold endpoint at FF by 0.2 ps.
 
-- The partition of the head's RTL (run L21) is signed off: `SIGNOFF PASS sandpoint_link: 28 passed` (after its
-  record rows were renewed, runs/make_signoff.rst).
+- The partition of the head's RTL (run L21): `SIGNOFF PASS sandpoint_link: 28 passed` (after its record rows
+  were renewed, runs/make_signoff.rst).
+- The top of the head's RTL (run T26, sign-off at b197bd6): SIGNOFF FAIL certain on `slack` (hold -0.2 ps at FF, one endpoint); 28 checks passed, and `faults` and `record` had not reported when these records were written (08:26, 2 h 7 min into the run)
+- Commit b197bd6 lets the top's global route use every M6 track. M6 is the only horizontal layer over the SRAM
+  columns, and with the platform's 25% reserve there S13's top T25 took the core clock's root net round an
+  SRAM column, and its repair stalled 118.9 ps short of setup. T26 routed 672.0 mm of wire (T24: 775.7 mm).
+- The project's own checks on T26's sign-off folders: `clock-report` fails on flat core_clk insertion and skew
+  (471.1 to 699.7 ps, 166.5 ps of skew at SS, inside T23's 475.4 to 738.3 ps and 200.1 ps), `flat-timing` on
+  four chain hand-offs (-10.4 ps at SS, against T23's -7.1 ps and E20's -33.9 ps) and on two hold endpoints
+  (-1.2 ps at SS, -0.2 ps at FF), and `gray-report` passes. `handoff`, `ir-phases`, `scan-shift-top`,
+  `scan-shift-link`, `xreset` and `floorplan-figures` were not run on T26; their figures below are E20's.
 - The latest top to pass sign-off is E21, built on the previous partition L18 (RTL of 22f99ed):
-  `SIGNOFF PASS sandpoint: 31 passed` (sign-off at commit 3a7ee12). Both ECO rounds routed with 0 violations,
-  and the layout is identical to that of runs E19 and E20, which ran the same steps by hand. The sign-off of E20
-  at 335ac2a met every timing, clock, electrical, IR, DRC, LVS, bench, coverage and mutant item and failed on
-  `rtl`: the check left the sprayer's credit registers unmatched and 1,107 registers with them, on a netlist
-  that `equiv` and `gatesim` pass and whose proof input is byte for byte that of E19, whose `rtl` passed
-  (runs/top_eco.rst). E21's own sign-off, on the identical netlist, passed `rtl` (7 of 7) and every other check.
-- The project's own checks on E20's sign-off folders (the same layout): `clock-report` fails on flat core_clk
-  insertion and skew, `flat-timing` on two scan chain hand-offs between partitions (-33.9 ps at SS), and
-  `gray-report`, `floorplan-figures`, `xreset` and `scan-shift-top` pass. `make handoff` writes every view and
-  fails on the top's output arcs (listed below). `ir-phases` passes; `scan-shift-link` was not run again.
+  `SIGNOFF PASS sandpoint: 31 passed` (sign-off at 3a7ee12, runs/top_eco.rst).
 
 doc/release.rst says what a release 1.0 would contain and what stands between it and this run.
 
@@ -57,12 +55,11 @@ Targets and results
 -------------------
 
 Run L21 is S13's partition, built from the head's RTL (commit d92f884 for its flow), with sign-off's figures.
-The top's rows still come from the top built on the previous partition, L18 of S12 (RTL of 22f99ed): T24 is
-S12's top before its ECO, and E21 the top after both ECO rounds (`make top-eco` at 335ac2a). E20 is the same
-layout made by hand, and its sign-off at 335ac2a and the project's checks on that sign-off's folders give the
-top's figures; E21's sign-off read the same slacks, power and wire length. Rows that add both levels use L18
-with E20. Rows whose source is S11 (T23) were not measured again. Top figures rest on the SRAMs'
-typical-only timing views and are estimates (sign-off notes it on each).
+Run T26 is the top on L21 (S14: T25's placement and tree from S13, then the flow of b197bd6 from global routing
+through both ECO rounds); rows marked T26 come from its sign-off and the project's checks on its folders. Rows
+still marked E20 or E21 come from the top built on the previous partition, L18 of S12 (RTL of 22f99ed), and were
+not measured on T26. Rows that add both levels use L18 with E20. Rows whose source is S11 (T23) were not measured
+again. Top figures rest on the SRAMs' typical-only timing views and are estimates (sign-off notes it on each).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -79,15 +76,15 @@ typical-only timing views and are estimates (sign-off notes it on each).
 | SLVT share | at most 35% | partition 0.5%, top 5.4%, whole die 2.3% | `make floorplan-figures` on E20 (335ac2a) |
 | partition setup, SS / TT / FF | met | +12.5 / +112.5 / +168.3 ps (func) | L21 |
 | partition hold, SS / TT / FF | met | +19.4 / +11.2 / +4.1 ps in both modes, with the 50 ps hold budget on the core-side outputs | L21 |
-| top global route | no overflow | 0 overflow, 902.0 mm; the repair after it ended with setup met and hold at its 10 ps margin on estimates | T24 flow log (S12) |
-| top routed | DRC and LVS clean | 773.1 mm of wire; 0 router violations before the ECO (T24) and after each ECO round; DRC, LVS, routing and grid pass | T24, E21; sign-off E20 |
-| top setup, SS / TT / FF | met | func 0.0 ps at SS (the lockup latch `scan_lockup7` borrowing; the worst flip-flop endpoint +27.3 ps), +64.8 ps at TT, +115.8 ps at FF; shift met | sign-off E20 |
-| top hold, SS / TT / FF | met | func +19.6 / +13.5 / +7.0 ps, shift +14.6 / +11.7 / +7.0 ps | sign-off E20 |
-| flat timing, func and shift | as the views' | func setup -33.9 ps at SS on one chain hand-off bounded at 850 ps, -3.3 ps on another, then 0.0 ps (a lockup latch borrowing); hold +13.6 / +5.4 ps (SS / FF); shift met | `make flat-timing` at 335ac2a on E20's folders |
-| clock insertion and skew, flat, SS / FF | core and tx within 600 ps of the top pin, skew 100; rx within 350 of the partition pin, skew 80 | core_clk 492.4 to 828.4 ps, skew 272.6 (FF 290.9 to 514.2, 187.2), missed; tx_clk 239.6 to 367.2, skew 91.0 (FF 79.1), met; rx met | `make clock-report` at 335ac2a on E20's folders |
+| top global route | no overflow | 0 overflow, 778.2 mm; the repair after it ended with setup met and hold at its 10 ps margin on estimates | T26 flow log (S14, b197bd6) |
+| top routed | DRC and LVS clean | 672.0 mm of wire from detailed routing; 0 router violations before the ECO and after each ECO round; LVS, routing and grid pass | T26 flow logs; sign-off T26 (DRC: see the status above) |
+| top setup, SS / TT / FF | met | func +18.4 / +128.3 / +178.4 ps; shift met (+1.48 ns at SS) | sign-off T26 |
+| top hold, SS / TT / FF | met | func +19.6 / +13.2 / **-0.2 ps, missed** at FF on one endpoint (`u_bank0.g_entry[0].word[12]` to `u_bank0.side_word[17]`, left six endpoints short by the ECO's second round); shift +13.5 / +13.2 / +6.5 ps | sign-off T26 |
+| flat timing, func and shift | as the views' | func setup -10.4 ps at SS on one chain hand-off bounded at 850 ps (`u_link2/scan_lockup0` into `u_link3`), -4.6 to -1.6 ps on three more (E20: -33.9; T23: -7.1); func hold -1.2 ps at SS on a partition input (`rx_data2[158]`) and -0.2 ps at FF (sign-off's endpoint); shift met | `make flat-timing` at b197bd6 on T26's folders |
+| clock insertion and skew, flat, SS / FF | core and tx within 600 ps of the top pin, skew 100; rx within 350 of the partition pin, skew 80 | core_clk 471.1 to 699.7 ps, skew 166.5 (FF 275.0 to 437.3, 127.3), missed (E20: 492.4 to 828.4, 272.6; T23: 475.4 to 738.3, 200.1); tx_clk 244.2 to 316.2, skew 35.0 (FF 30.5), met; rx met | `make clock-report` at b197bd6 on T26's folders |
 | clock-pin slew at TT | 60 ps | top 41.0 ps; partition 44.0 ps | sign-off E20; L21 |
-| port skew (fabric port registers) | sign-off's bound, 47.05 ps | 32.3 ps at SS, 25.4 at TT, 21.4 at FF (sign-off `clocks`); T23 missed it at 62.3 ps | sign-off E20; S11 |
-| Gray buses, routed | 850 ps per bit, 150 ps spread | all 16 pass: worst bit 207.8 ps, spread 23.2 ps (SS) | `make gray-report` at 335ac2a on E20's folders |
+| port skew (fabric port registers) | sign-off's bound, 47.05 ps | met on T26 (sign-off `clocks` 10 of 10; its figure was not read before landing); E20 32.3 ps at SS, 25.4 at TT, 21.4 at FF; T23 missed it at 62.3 ps | sign-off T26; E20; S11 |
+| Gray buses, routed | 850 ps per bit, 150 ps spread | all 16 pass: worst bit 223.5 ps, spread at most 19.7 ps (SS, flat) | `make gray-report` at b197bd6 on T26's folders |
 | static IR drop | 0.5% partition, 2.5% top | partition 0.152%; top at three bump phases, worst rail: 1.89% as modelled, 1.89% with the rails swapped, 1.90% with the rows shifted half a pitch | L21, sign-off E20 and `make ir-phases` at 335ac2a on E20 |
 | power (workload) | for the record | partition 6.94 mW; top 114.2 mW with each partition at L18's figure, 6.99 mW (estimate) | L21, sign-off E20 |
 | coverage | 90% lines and branches | partition 99.1% / 97.4%, top 99.6% / 98.5% | L21, sign-off E20 |
@@ -154,23 +151,27 @@ Each of these is open. None has been hidden by a waiver.
   registers unmatched behind the sprayer's credit registers) and PASS in E21's (runs/top_eco.rst). E20's ran
   at 7 threads beside an 8-thread flow run on 15 cores, E21's at 14 threads alone. No cause in the design
   has been found, and no pending row stands for it, since the latest run passes.
-- **Top clock tree.** Flat core_clk insertion is over 600 ps and its skew over 100 ps (T23: 475.4 to 738.3 ps,
-  200.1 ps of skew at SS) because the tree builder delays every top register by about 200 ps to meet the
-  partitions, which sit on its macro tree about 350 ps after the clock mux. Three different structures have
-  missed the target at the tree stage: a scripted trunk with local trees (T16, runs/top_tree.rst), the
-  partitions on a trunk of their own (C5 and C6, runs/partition_clock.rst) and a tree without insertion delay
-  fed by that trunk (C7). On E20 it reads 492.4 to 828.4 ps with 272.6 ps of skew at SS (187.2 ps at FF).
-  One register set that maximum: a clock gate copy west of bank 3's 256x128 drove an arrival register east
-  of it, the leaf was routed around the SRAM, and the ECO's slew buffer left the register at 828.4 ps, 110 ps
-  after the next top register (719.0 ps). Without it the figures read about 163 ps of skew at SS and 112 ps
-  at FF (a scratch reading of E20's sign-off parasitics, not a run of `make clock-report`). Since b21a2e2 no
-  clock gate copy spans an SRAM, and each chain hand-off between partitions, where flat timing missed by
-  33.9 ps, has a buffer midway. Neither has been measured on a routed top yet. In S13's top T25 the repair
-  after global routing then missed setup by 118.9 ps at `u_link2/scan_in[0]` and two other hand-offs, which
-  T24 met without the buffers; the cause has not been read (runs/make_signoff.rst).
-  tx_clk skew depends on the routing (T22 133.7 ps, T23 93.8 ps, E20 91.0 ps at SS): the tree
-  builder hangs `u_link2`'s and `u_link3`'s tx_clk pins on one BUFx12. A buffer for each partition's tx_clk pin,
-  placed beside it by the clock script, is not yet in the flow. The rx clocks meet their targets.
+- **Top clock tree.** Flat core_clk insertion is over 600 ps and its skew over 100 ps because the tree builder
+  delays every top register by about 200 ps to meet the partitions, which sit on its macro tree about 350 ps
+  after the clock mux. Three different structures have missed the target at the tree stage: a scripted trunk
+  with local trees (T16, runs/top_tree.rst), the partitions on a trunk of their own (C5 and C6,
+  runs/partition_clock.rst) and a tree without insertion delay fed by that trunk (C7). On T26 it reads 471.1 to
+  699.7 ps with 166.5 ps of skew at SS (127.3 ps at FF), against T23's 475.4 to 738.3 ps and 200.1 ps and E20's
+  492.4 to 828.4 ps and 272.6 ps. E20's maximum came from one register on a clock gate copy that spanned an
+  SRAM, which the flow no longer makes (b21a2e2). The global route's M6 reserve (b197bd6) had sent the root net
+  of T25's tree round an SRAM column; how much of T26's gain over T23 comes from each change has not been
+  separated. tx_clk skew depends on the routing (T22 133.7 ps, T23 93.8 ps, E20 91.0 ps, T26 35.0 ps at SS):
+  the tree builder hangs `u_link2`'s and `u_link3`'s tx_clk pins on one BUFx12, and a buffer for each
+  partition's tx_clk pin is not yet in the flow. The rx clocks meet their targets.
+- **Chain hand-offs in flat timing.** Each scan chain hand-off between partitions has a buffer midway
+  (b21a2e2). Flat timing on T26 still misses setup at SS on four of them, by up to 10.4 ps (T23: 7.1 ps, E20:
+  33.9 ps), on the half-cycle path from a partition's lockup latch to the next partition's first scan
+  flip-flop, which the top's view-based timing meets. The difference between the flat and the view-based reading
+  of these paths has not been traced. Flat hold misses by 1.2 ps at SS on `rx_data2[158]` into `u_link2`'s
+  deskew, which the view-based sign-off meets; not traced either.
+- **Top hold at FF.** T26's sign-off fails `slack` on one endpoint by 0.2 ps at FF (`u_bank0.side_word[17]`,
+  whose path already holds an ECO delay cell and whose flip-flop the ECO swapped to SLVT for setup). The ECO's
+  second round left six endpoints short of its 30 ps hold target; no third round or other fix has been run.
 - **Port skew.** Sign-off bounds the fabric port registers' clock arrivals to 47.05 ps of their mean. The
   clock wires are routed with the signal nets, so the bound is met or missed by the routing of a few trunk nets:
   met on T22, E18, E19 and E20 (32.3 ps), missed on T23 (62.3 ps, one trunk net routed at 29.2 fF against 14.8 fF). Nothing
@@ -185,10 +186,12 @@ Each of these is open. None has been hidden by a waiver.
   Detailed routing can stop on a pin without an access point (DRT-1231: twice on E18, once on T24 and on
   E21's first round). The route step then names the net and ends, and `make top-eco` runs it again in a new
   session with that net's wires removed, up to six times (1f4a88e). Both rounds and the restart ran inside
-  `make top-eco` in E21; they have not yet run inside a whole `make signoff` from a clean checkout.
-- **Run time.** S12 reached the top's routed database 3 h 36 min after its start. The ECO stage took 1 h 35 min
-  in E21 with one restart of the route step, and the top's sign-off 2 h 29 min at 7 threads beside that (E20), so a whole
-  `make signoff` is about 7 h.
+  `make top-eco` in E21, and both rounds again in T26 (no restart needed); they have not yet run inside a whole
+  `make signoff` from a clean checkout. On T26 the second round ended 0.2 ps short of hold at FF.
+- **Run time.** S12 reached the top's routed database 3 h 36 min after its start. In T26 the top's global route
+  and its repair took 22 min (T25: over 2 h 10 min, unfinished), detailed routing 44 min and both ECO rounds
+  1 h 40 min; the top's sign-off had run 2 h 7 min at 14 threads, two checks still open, when it was last read. A whole `make signoff` is therefore about 6 to
+  7 h; none has run from a clean checkout with b197bd6.
 - **Hand-off views.** `make handoff` writes every view of both levels (GDS, LEF, Liberty at slow, typical and
   fast, netlist, SPEF at SS and FF, SDC of both modes) and compares each of the top's Liberty views with the
   routed top's port timing. Inputs agree, but at the outputs the views are optimistic by more than the 10 ps
