@@ -252,12 +252,21 @@ if {$step eq "edit"} {
                 }
                 set target $wide_target
             }
-            lappend found [list $name $hold $target]
+            # The path's cell inputs, nearest the endpoint first, for an endpoint without setup room of its own
+            set inputs {}
+            set points [get_property $path points]
+            foreach point [lrange $points 1 end-1] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] eq "input"} {
+                    set inputs [linsert $inputs 0 [get_full_name $pin]]
+                }
+            }
+            lappend found [list $name $hold $target $inputs]
         }
         set endpoints {}
         set left_alone 0
         foreach entry $found {
-            lassign $entry name hold target
+            lassign $entry name hold target inputs
             set pin [get_pins -quiet $name]
             if {$pin eq "" || [dict exists $endpoints $name]} {
                 continue
@@ -271,7 +280,33 @@ if {$step eq "edit"} {
                 incr left_alone
                 continue
             }
-            dict set endpoints $name [list [expr {$target - $hold}] [get_property $pin slack_max]]
+            # Each input's setup slack is the worst of every path through it. Inputs on clock, PHY port or
+            # dont_touch nets, and inputs of cells that are not combinational, are left out.
+            set upstream {}
+            foreach input_name $inputs {
+                set input [get_pins -quiet $input_name]
+                if {$input eq ""} {
+                    continue
+                }
+                set input_net [get_nets -quiet -of_objects $input]
+                if {$input_net eq "" || [string match {[rt]x_data*} [get_full_name $input_net]]} {
+                    continue
+                }
+                set db_input_net [sta::sta_to_db_net $input_net]
+                if {$db_input_net eq "NULL" || [$db_input_net isDoNotTouch] || [$db_input_net getSigType] eq "CLOCK"} {
+                    continue
+                }
+                set master [[sta::sta_to_db_inst [get_cells -of_objects $input]] getMaster]
+                if {[$master isSequential] || [$master isBlock]} {
+                    continue
+                }
+                set input_setup [get_property $input slack_max]
+                if {$input_setup eq "" || $input_setup eq "INF"} {
+                    continue
+                }
+                lappend upstream [list $input_name $input_setup]
+            }
+            dict set endpoints $name [list [expr {$target - $hold}] [get_property $pin slack_max] $upstream]
         }
         utl::info FLW 954 "ECO: [dict size $endpoints] endpoints under their hold target, $left_alone more on PHY port or clock nets left alone."
         return $endpoints
@@ -341,48 +376,79 @@ if {$step eq "edit"} {
     global_route -start_incremental
     set prefix [expr {[env_var_exists_and_non_empty ECO_PREFIX] ? $::env(ECO_PREFIX) : "eco_hold"}]
     set new_cells {}
+    # A delay cell at the endpoint delays every path into it. Where the endpoint's setup slack leaves too
+    # little room, the rest goes on an input further back along the worst hold path, nearest the endpoint
+    # first, whose own setup slack (the worst of every path through it, less what the endpoint's cells add)
+    # leaves room: those cells delay only the paths through that input. Each endpoint takes six cells at most.
+    proc pad_pin {pin_name need room count} {
+        global delay_cells early late prefix new_cells dbu
+        set pin [get_pins $pin_name]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        while {$need > 0 && $count < 6} {
+            set cell [lindex $delay_cells end]
+            foreach candidate $delay_cells {
+                if {[dict get $early $candidate] >= $need} {
+                    set cell $candidate
+                    break
+                }
+            }
+            if {$room - [dict get $late $cell] < 0} {
+                break
+            }
+            incr count
+            set index [expr {[llength $new_cells] + 1}]
+            insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+                -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+            set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+            lappend new_cells [sta::sta_to_db_inst $buffer]
+            set early_delay [cell_delay [get_full_name $buffer] min]
+            set late_delay [cell_delay [get_full_name $buffer] max]
+            dict set early $cell $early_delay
+            dict set late $cell $late_delay
+            set need [expr {$need - $early_delay}]
+            set room [expr {$room - $late_delay}]
+        }
+        return [list $need $room $count]
+    }
+
     proc insert_delay_cells {endpoints} {
         global delay_cells early late setup_keep prefix new_cells dbu
         set mended 0
         set short 0
+        set upstream_padded 0
         foreach name [dict keys $endpoints] {
-            lassign [dict get $endpoints $name] need setup
+            lassign [dict get $endpoints $name] need setup upstream
+            set start_need $need
             set room [expr {$setup - $setup_keep}]
-            set pin [get_pins $name]
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-            set count 0
-            while {$need > 0 && $count < 6} {
-                set cell [lindex $delay_cells end]
-                foreach candidate $delay_cells {
-                    if {[dict get $early $candidate] >= $need} {
-                        set cell $candidate
-                        break
-                    }
-                }
-                if {$room - [dict get $late $cell] < 0} {
+            lassign [pad_pin $name $need $room 0] need room count
+            # The delay already put at the endpoint lies on every path through an input further back too.
+            set spent [expr {$setup - $setup_keep - $room}]
+            foreach entry $upstream {
+                if {$need <= 0 || $count >= 6} {
                     break
                 }
-                incr count
-                set index [expr {[llength $new_cells] + 1}]
-                insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
-                    -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
-                set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-                lappend new_cells [sta::sta_to_db_inst $buffer]
-                set early_delay [cell_delay [get_full_name $buffer] min]
-                set late_delay [cell_delay [get_full_name $buffer] max]
-                dict set early $cell $early_delay
-                dict set late $cell $late_delay
-                set need [expr {$need - $early_delay}]
-                set room [expr {$room - $late_delay}]
+                lassign $entry input_name input_setup
+                set input_room [expr {$input_setup - $setup_keep - $spent}]
+                if {$input_room < [dict get $late [lindex $delay_cells 0]]} {
+                    continue
+                }
+                set before $count
+                lassign [pad_pin $input_name $need $input_room $count] need input_room count
+                if {$count > $before} {
+                    incr upstream_padded
+                    utl::info FLW 978 [format "ECO: %s padded at %s, %d cells." $name $input_name [expr {$count - $before}]]
+                }
             }
             if {$need > 0} {
                 incr short
+                utl::info FLW 979 [format "ECO: %s short by %.1f ps of its target (%.1f ps needed, setup slack %.1f ps, %d cells)." \
+                    $name $need $start_need $setup $count]
             } else {
                 incr mended
             }
         }
-        utl::info FLW 955 "ECO: [llength $new_cells] cells so far, $mended endpoints covered, $short short of the target."
+        utl::info FLW 955 "ECO: [llength $new_cells] cells so far, $mended endpoints covered, $short short of the target, $upstream_padded padded on an input before the endpoint."
         foreach cell $delay_cells {
             utl::info FLW 956 [format "ECO: %s last read %.1f ps fast, %.1f ps slow." $cell [dict get $early $cell] [dict get $late $cell]]
         }
