@@ -351,7 +351,8 @@ constraints' 5 fF on the outputs, and the setup and hold slack of every port, cl
 A check that differs by more than 10 ps, the hold uncertainty of every clock, or that exists on one side only,
 fails the target.
 
-On run S2's databases the inputs agree at every corner, and the outputs do not:
+On run T27's databases (make signoff S15, ``make handoff`` at commit 278a849) the inputs agree at every corner,
+and the outputs do not:
 
 .. list-table::
    :header-rows: 1
@@ -363,32 +364,32 @@ On run S2's databases the inputs agree at every corner, and the outputs do not:
      - output hold, view optimistic by
      - over 10 ps
    * - SS
-     - 12,496
+     - 12,480
      - within 0.05 ps
-     - 0.0 to 12.1 ps
-     - 2.4 to 38.0 ps
-     - 1,830
+     - 0.2 to 13.2 ps
+     - -3.6 to 47.4 ps
+     - 1,843
    * - TT
-     - 12,496
+     - 12,480
      - within 0.05 ps
-     - 0.0 to 13.3 ps
-     - 1.4 to 22.3 ps
-     - 489
+     - 0.2 to 14.6 ps
+     - -5.2 to 31.2 ps
+     - 456
    * - FF
-     - 12,496
+     - 12,480
      - within 0.05 ps
-     - 0.0 to 14.3 ps
-     - -0.7 to 14.1 ps
-     - 146
+     - 0.2 to 15.4 ps
+     - -6.4 to 22.1 ps
+     - 129
 
 ``make handoff`` therefore fails on the top's outputs, an open item. Both causes are in how OpenSTA writes a
 view. Each clock-to-output arc has its latest delay only, so hold at the mesh stop and the PHY adapter is
 judged on the late arrival. Each delay table also takes the port buffer's delay at the external load alone,
-without the block's own wire to the pin. With no external load, the outputs' setup slack at SS agrees within
-0.05 ps. Until the views are mended, integration should take the largest figures of the corner off the setup
+without the block's own wire to the pin. With no external load, the outputs' setup slack at SS agreed within
+0.05 ps on S2's databases (not repeated on T27). Until the views are mended, integration should take the largest figures of the corner off the setup
 and hold slack of every path out of the block.
 
-The check was seen to fail on bad input. A copy of the slow view with one setup arc of ``fin_flit[5]`` made
+The check was seen to fail on bad input, on S2's views. A copy of the slow view with one setup arc of ``fin_flit[5]`` made
 50 ps longer gave one more miss, at -50.0 ps. A slow view written with the ports' driving cell in its
 constraints put 12,414 of the 12,496 checks over the tolerance.
 

@@ -28,17 +28,9 @@ Contents
 The candidate run
 -----------------
 
-The head's RTL (12cb42b) has been laid out at both levels (runs/make_signoff.rst): partition L21 in make signoff
-S13, signed off, and top T26 in S14, which took S13's placed and clock-built top T25 through global routing,
-detailed routing and both ECO rounds with the flow of b197bd6. T26's sign-off: SIGNOFF FAIL certain on ``slack`` (hold -0.2 ps at FF, one endpoint); 28 checks passed, and ``faults`` and ``record`` had not reported when these records were written (08:26, 2 h 7 min into the run). S13 with S14 is
-not one clean run of one commit, so neither can be the release run; the nearest signed-off top is that of the
-previous RTL, below.
-
-Make signoff S12 built both levels from a clean clone of commit 22f99ed (runs/make_signoff.rst) and was
-stopped in the top's ECO routing. Run E21 then ran ``make top-eco`` at commit 335ac2a, which restarts the ECO's
-route step in a new session and adds a second ECO round, in S12's checkout and build folder, and finished the
-top from S12's routed top T24 (runs/top_eco.rst). Its layout is identical to that of run E20, made by hand.
-S12 with E21 is not one clean run of one commit, so it cannot be the release run.
+Make signoff S15 (runs/make_signoff.rst) built both levels of the head's RTL (12cb42b) from a clean clone of
+commit 278a849 with an empty build folder, running the steps of ``make signoff`` one by one in its order over two
+sessions, the second on a new clone of the same commit and the same build folder. Both levels pass sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -47,16 +39,15 @@ S12 with E21 is not one clean run of one commit, so it cannot be the release run
      - run
      - verdict
    * - ``sandpoint_link``
-     - L18 (L21 on the head's RTL)
-     - ``SIGNOFF PASS sandpoint_link: 28 passed`` (both)
+     - L22
+     - ``SIGNOFF PASS sandpoint_link: 28 passed``
    * - ``sandpoint``
-     - T26 (head's RTL)
-     - SIGNOFF FAIL certain on ``slack`` (hold -0.2 ps at FF, one endpoint); 28 checks passed, and ``faults`` and ``record`` had not reported when these records were written (08:26, 2 h 7 min into the run)
-   * - ``sandpoint``
-     - E21
-     - ``SIGNOFF PASS sandpoint: 31 passed`` (at 3a7ee12). E20, the same layout, at 335ac2a: ``SIGNOFF FAIL
-       sandpoint (not signed off): 28 passed; failed: rtl, slack, record``, ``slack`` and ``record`` only on two
-       stale pending rows, since removed
+     - T27
+     - ``SIGNOFF PASS sandpoint: 30 passed; not applicable: frozen, antenna, rebuilt, record`` (the run that wrote
+       the top's rows of runs/signoff.csv with ``--record``)
+
+S15 is not the release run: it was not one ``make signoff`` command, the project's own checks below still fail,
+and its records were committed after 278a849.
 
 Open items
 ----------
@@ -64,15 +55,14 @@ Open items
 Each is a row of signoff/pending or a project check; the README's open items give the figures and causes.
 
 - ``rtl`` gave two outcomes on one netlist: E20's sign-off left the sprayer's credit registers unmatched,
-  and E19's and E21's matched them; no cause in the design has been found.
-- ``clock-report``: flat core_clk insertion and skew (T26: 471.1 to 699.7 ps, 166.5 ps at SS; T23: 475.4 to
+  and E19's, E21's and T27's matched them; no cause in the design has been found.
+- ``clock-report``: flat core_clk insertion and skew (T27: 471.3 to 699.9 ps, 166.5 ps at SS; T23: 475.4 to
   738.3 ps, 200.1 ps), missed by three attempts at the tree structure.
-- ``flat-timing``: four chain hand-offs between partitions, at most -10.4 ps at SS on T26 (T23: -7.1 ps, E20:
-  -33.9 ps), and hold at -1.2 ps (SS, a partition input) and -0.2 ps (FF).
-- ``slack``: T26's hold at FF misses by 0.2 ps on one endpoint after both ECO rounds.
-- ``handoff``: the top's Liberty views are optimistic at the outputs by more than 10 ps on 1,848 of 12,480
-  checks at SS on E20, because a view keeps one clock-to-output delay per arc; not run on T26.
-- port skew (sign-off ``clocks``): met on T26 and E20 (32.3 ps against 47.05), missed on T23; it depends on the
+- ``flat-timing``: the chain hand-offs between partitions, at most -10.4 ps at SS on T27 (T23: -7.1 ps, E20:
+  -33.9 ps), and hold at -1.2 ps at SS on a partition input; hold at FF is met (+4.0 ps).
+- ``handoff``: the top's Liberty views are optimistic at the outputs by more than 10 ps on 1,843 of 12,480
+  checks at SS on T27, because a view keeps one clock-to-output delay per arc.
+- port skew (sign-off ``clocks``): met on T27 (25.8 ps against 47.05) and E20, missed on T23; it depends on the
   routing of the core_clk trunk nets.
 
 What a release needs

@@ -800,3 +800,27 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
      - not read
      - not read
      - make_signoff.rst
+   * - L22
+     - partition, make signoff S15 from a clean clone of 278a849
+     - 12cb42b
+     - GDS; SIGNOFF PASS (28 passed)
+     - +12.5 (func SS)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 (router); sign-off drc pass
+     - 22,631
+     - 3,611.2
+     - make_signoff.rst
+   * - T27
+     - top on L22, make signoff S15 from a clean clone of 278a849 (ECO pads further back where the endpoint has no setup room)
+     - 12cb42b
+     - GDS after both ECO rounds; SIGNOFF PASS (30 passed, record written with --record)
+     - +18.4 (func SS)
+     - 0
+     - +3.9 (func FF)
+     - 0
+     - 0 (router); sign-off drc pass
+     - 51,850
+     - 8,169.5
+     - make_signoff.rst

@@ -1,28 +1,28 @@
 name,figure,value
-sandpoint,bench_bank_burst_per_kcycle,688
+sandpoint,bench_bank_burst_per_kcycle,692
 sandpoint,bench_cycles,7308
 sandpoint,bench_egress_per_kcycle,1000
 sandpoint,bench_ingress_per_kcycle,1000
 sandpoint,bench_inorder_latency_cycles,6
 sandpoint,bench_one_dest_egress_per_kcycle,223
-sandpoint,bench_one_dest_per_kcycle,204
+sandpoint,bench_one_dest_per_kcycle,202
 sandpoint,bench_oneway_egress_per_kcycle,1000
 sandpoint,bench_oneway_ingress_per_kcycle,1000
-sandpoint,bench_window_end_ns,5935
-sandpoint,bench_window_start_ns,2171
-sandpoint,cell_area_um2,8391.62
+sandpoint,bench_window_end_ns,5943
+sandpoint,bench_window_start_ns,2179
+sandpoint,cell_area_um2,8169.52
 sandpoint,core_area_um2,78742.8
 sandpoint,die_area_um2,80034.4
 sandpoint,excepted_endpoints,9618
 sandpoint,exceptions,10
-sandpoint,hold_slack_ns,0.00376
+sandpoint,hold_slack_ns,0.003855
 sandpoint,max_delays_ns,0.85
 sandpoint,period_ns,0.941
-sandpoint,power_mw,112.234
-sandpoint,setup_slack_ns,0
-sandpoint,synth_cells,41690
-sandpoint,timed_endpoints,45902
-sandpoint,wire_length_um,766006
+sandpoint,power_mw,113.365
+sandpoint,setup_slack_ns,0.018376
+sandpoint,synth_cells,41523
+sandpoint,timed_endpoints,46092
+sandpoint,wire_length_um,672351
 sandpoint_link,bench_cycles,30429
 sandpoint_link,cell_area_um2,3611.23
 sandpoint_link,core_area_um2,6275.47
