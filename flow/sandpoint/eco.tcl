@@ -376,6 +376,50 @@ if {$step eq "edit"} {
     global_route -start_incremental
     set prefix [expr {[env_var_exists_and_non_empty ECO_PREFIX] ? $::env(ECO_PREFIX) : "eco_hold"}]
     set new_cells {}
+
+    # DRIVERS AT THE PARTITION EDGES
+    # A partition's timing view takes each clock pin's edge as sharp and carries none of the derates inside,
+    # so the timer here cannot see what follows, and both are sized for the flat reading over both levels.
+    # Each rx_clk pin is driven by its AO21x1 clock mux at 108 ps of slew at SS, and flat hold from
+    # rx_data2[158] missed by 1.2 ps. Each chain hand-off between partitions on core_clk is a half-cycle path
+    # from a lockup latch through a BUFx4 repeater, and flat setup missed by up to 10.4 ps (T27). Swapped in
+    # the flat timer on T27's extraction, the sizes below read +19.5 ps of hold and +5.4 ps of setup there at
+    # SS (runs/top_eco.rst). A second round finds them already sized.
+    set resized 0
+    set mux_x2 [lindex [get_lib_cells */AO21x2_ASAP7_75t_L] 0]
+    set repeater_x6 [lindex [get_lib_cells */BUFx6f_ASAP7_75t_SL] 0]
+    set muxes 0
+    foreach partition [get_cells -filter "ref_name == sandpoint_link" *] {
+        set pin [get_pins [get_full_name $partition]/rx_clk]
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            utl::error FLW 991 "ECO: [get_full_name $pin] has [llength $drivers] drivers."
+        }
+        set mux [get_cells -of_objects [lindex $drivers 0]]
+        set master [get_property $mux ref_name]
+        if {$master eq "AO21x1_ASAP7_75t_L"} {
+            replace_cell $mux $mux_x2
+            lappend new_cells [sta::sta_to_db_inst $mux]
+            incr resized
+        } elseif {$master ne "AO21x2_ASAP7_75t_L"} {
+            utl::error FLW 992 "ECO: [get_full_name $pin] is driven by [get_full_name $mux] ($master), not a clock mux."
+        }
+        incr muxes
+    }
+    set repeaters [get_cells -quiet chain_repeater_*]
+    if {$muxes != 4 || [llength $repeaters] != 24} {
+        utl::error FLW 993 "ECO: $muxes rx clock muxes and [llength $repeaters] chain repeaters found, 4 and 24 expected."
+    }
+    foreach repeater $repeaters {
+        if {[get_property $repeater ref_name] ne "BUFx6f_ASAP7_75t_SL"} {
+            replace_cell $repeater $repeater_x6
+            lappend new_cells [sta::sta_to_db_inst $repeater]
+            incr resized
+        }
+    }
+    utl::info FLW 994 "ECO: $resized rx clock muxes and chain repeaters resized."
+    report_eco "after the edge drivers"
+
     # A delay cell at the endpoint delays every path into it. Where the endpoint's setup slack leaves too
     # little room, the rest goes on an input further back along the worst hold path, nearest the endpoint
     # first, whose own setup slack (the worst of every path through it, less what the endpoint's cells add)
