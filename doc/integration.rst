@@ -351,7 +351,7 @@ constraints' 5 fF on the outputs, and the setup and hold slack of every port, cl
 A check that differs by more than 10 ps, the hold uncertainty of every clock, or that exists on one side only,
 fails the target.
 
-On run T27's databases (make signoff S15, ``make handoff`` at commit 278a849) the inputs agree at every corner,
+On run T28's databases (make signoff S16, ``make handoff`` at commit 3ebffc6) the inputs agree at every corner,
 and the outputs do not:
 
 .. list-table::
@@ -366,27 +366,27 @@ and the outputs do not:
    * - SS
      - 12,480
      - within 0.05 ps
-     - 0.2 to 13.2 ps
-     - -3.6 to 47.4 ps
-     - 1,843
+     - 0.2 to 13.4 ps
+     - -3.7 to 47.4 ps
+     - 1,844
    * - TT
      - 12,480
      - within 0.05 ps
      - 0.2 to 14.6 ps
-     - -5.2 to 31.2 ps
-     - 456
+     - -5.3 to 31.2 ps
+     - 458
    * - FF
      - 12,480
      - within 0.05 ps
      - 0.2 to 15.4 ps
-     - -6.4 to 22.1 ps
-     - 129
+     - -6.4 to 22.2 ps
+     - 130
 
 ``make handoff`` therefore fails on the top's outputs, an open item. Both causes are in how OpenSTA writes a
 view. Each clock-to-output arc has its latest delay only, so hold at the mesh stop and the PHY adapter is
 judged on the late arrival. Each delay table also takes the port buffer's delay at the external load alone,
 without the block's own wire to the pin. With no external load, the outputs' setup slack at SS agreed within
-0.05 ps on S2's databases (not repeated on T27). Until the views are mended, integration should take the largest figures of the corner off the setup
+0.05 ps on S2's databases (not repeated on T28). Until the views are mended, integration should take the largest figures of the corner off the setup
 and hold slack of every path out of the block.
 
 The check was seen to fail on bad input, on S2's views. A copy of the slow view with one setup arc of ``fin_flit[5]`` made

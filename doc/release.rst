@@ -28,9 +28,11 @@ Contents
 The candidate run
 -----------------
 
-Make signoff S15 (runs/make_signoff.rst) built both levels of the head's RTL (12cb42b) from a clean clone of
-commit 278a849 with an empty build folder, running the steps of ``make signoff`` one by one in its order over two
-sessions, the second on a new clone of the same commit and the same build folder. Both levels pass sign-off:
+The partition is run L22 of make signoff S15, which built both levels of the head's RTL (12cb42b) from a clean
+clone of commit 278a849 with an empty build folder, running the steps of ``make signoff`` one by one. The top is
+run T28 of make signoff S16: T27's routed top from S15 (the flow through detailed routing is unchanged since)
+through both ECO rounds of commit 3ebffc6, then the top's sign-off and the project's checks
+(runs/make_signoff.rst). Both levels pass sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -42,12 +44,12 @@ sessions, the second on a new clone of the same commit and the same build folder
      - L22
      - ``SIGNOFF PASS sandpoint_link: 28 passed``
    * - ``sandpoint``
-     - T27
+     - T28
      - ``SIGNOFF PASS sandpoint: 30 passed; not applicable: frozen, antenna, rebuilt, record`` (the run that wrote
        the top's rows of runs/signoff.csv with ``--record``)
 
-S15 is not the release run: it was not one ``make signoff`` command, the project's own checks below still fail,
-and its records were committed after 278a849.
+Neither is the release run: neither was one ``make signoff`` command, two of the project's own checks below
+still fail, and the records were committed after the commits that were run.
 
 Open items
 ----------
@@ -55,15 +57,15 @@ Open items
 Each is a row of signoff/pending or a project check; the README's open items give the figures and causes.
 
 - ``rtl`` gave two outcomes on one netlist: E20's sign-off left the sprayer's credit registers unmatched,
-  and E19's, E21's and T27's matched them; no cause in the design has been found.
-- ``clock-report``: flat core_clk insertion and skew (T27: 471.3 to 699.9 ps, 166.5 ps at SS; T23: 475.4 to
+  and E19's, E21's, T27's and T28's matched them; no cause in the design has been found.
+- ``clock-report``: flat core_clk insertion and skew (T28: 471.3 to 698.9 ps, 165.7 ps at SS; T23: 475.4 to
   738.3 ps, 200.1 ps), missed by three attempts at the tree structure.
-- ``flat-timing``: the chain hand-offs between partitions, at most -10.4 ps at SS on T27 (T23: -7.1 ps, E20:
-  -33.9 ps), and hold at -1.2 ps at SS on a partition input; hold at FF is met (+4.0 ps).
-- ``handoff``: the top's Liberty views are optimistic at the outputs by more than 10 ps on 1,843 of 12,480
-  checks at SS on T27, because a view keeps one clock-to-output delay per arc.
-- port skew (sign-off ``clocks``): met on T27 (25.8 ps against 47.05) and E20, missed on T23; it depends on the
-  routing of the core_clk trunk nets.
+- ``handoff``: the top's Liberty views are optimistic at the outputs by more than 10 ps on 1,844 of 12,480
+  checks at SS on T28, because a view keeps one clock-to-output delay per arc.
+- ``flat-timing`` passes on T28, but the partitions' views hide about 29 ps on each chain hand-off and about
+  14 ps on each PHY data input from the top's own timing, so only that check judges them.
+- port skew (sign-off ``clocks``): met on T28 (25.6 ps against 47.05), T27 and E20, missed on T23; it depends on
+  the routing of the core_clk trunk nets.
 
 What a release needs
 --------------------

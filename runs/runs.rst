@@ -824,3 +824,15 @@ they are sign-off's worst slacks over every mode and corner, on extracted parasi
      - 51,850
      - 8,169.5
      - make_signoff.rst
+   * - T28
+     - top on L22, make signoff S16: T27's routed top through both ECO rounds of 3ebffc6 (rx clock muxes and chain repeaters sized)
+     - 12cb42b
+     - GDS after both ECO rounds; SIGNOFF PASS (30 passed, record written with --record)
+     - +28.4 (func SS)
+     - 0
+     - +1.9 (func FF)
+     - 0
+     - 0 (router); sign-off drc pass
+     - 51,849
+     - 8,170.5
+     - make_signoff.rst, top_eco.rst

@@ -10,19 +10,19 @@ sandpoint,bench_oneway_egress_per_kcycle,1000
 sandpoint,bench_oneway_ingress_per_kcycle,1000
 sandpoint,bench_window_end_ns,5943
 sandpoint,bench_window_start_ns,2179
-sandpoint,cell_area_um2,8169.52
+sandpoint,cell_area_um2,8170.49
 sandpoint,core_area_um2,78742.8
 sandpoint,die_area_um2,80034.4
 sandpoint,excepted_endpoints,9618
 sandpoint,exceptions,10
-sandpoint,hold_slack_ns,0.003855
+sandpoint,hold_slack_ns,0.001868
 sandpoint,max_delays_ns,0.85
 sandpoint,period_ns,0.941
-sandpoint,power_mw,113.365
-sandpoint,setup_slack_ns,0.018376
+sandpoint,power_mw,113.364
+sandpoint,setup_slack_ns,0.028373
 sandpoint,synth_cells,41523
 sandpoint,timed_endpoints,46092
-sandpoint,wire_length_um,672351
+sandpoint,wire_length_um,672211
 sandpoint_link,bench_cycles,30429
 sandpoint_link,cell_area_um2,3611.23
 sandpoint_link,core_area_um2,6275.47

@@ -710,3 +710,109 @@ So the same netlist failed the check once (E20) and passed it once (E21). The ru
 
 With L18's ``SIGNOFF PASS sandpoint_link: 28 passed``, both levels of the RTL of commit 22f99ed pass sign-off.
 The record compares with the top's rows of runs/signoff.csv, which are still T23's.
+
+Edge drivers for the flat reading (E22, T28)
+--------------------------------------------
+
+``make flat-timing`` on T27 (make signoff S15) missed func setup at SS on five chain hand-offs between
+partitions and func hold at SS on five PHY data inputs, while T27's sign-off, which times each partition by its
+Liberty view, met both. The two readings were compared path by path, flat in ``sta`` over both levels' netlists
+and SPEF, and from the view in sign-off's own report.
+
+The worst hand-off is a half-cycle path on core_clk, from ``u_link2/scan_lockup0`` (a negative-level latch,
+opened by the falling edge) to the first scan flip-flop of ``u_link3``'s chain, through the top's
+``chain_repeater_22``. It is not one of the hand-offs bounded at 850 ps, which cross clocks::
+
+    flat     1225.5  u_link2/scan_lockup0/Q       1271.4  u_link2/scan_out_0__port_buffer/Y
+             1325.0  chain_repeater_22/Y (BUFx4, SLVT)      1479.1  .../SI     slack -10.4 ps
+    view     1.2634  u_link2/scan_out[0]           1.3146  chain_repeater_22/Y
+             1.3241  u_link3/scan_in[0]           library setup time 0.0486   slack +0.0184 ns
+
+The view's setup arc at ``scan_in[0]`` (-48.6 ps) is the partition's own data path less its clock path, without
+the 5% derates that flat timing puts on both inside the partition (-28.6 ps there); the clock-to-output arc
+leaves out the wire from the port buffer to the pin. Together that is 29 ps.
+
+The worst hold path runs from ``rx_data2[158]`` through the top's input buffer into ``u_link2``'s deskew. Its
+clock enters the partition from the rx clock mux, an AO21x1 under the partition's edge, at 108 ps of slew at SS,
+and the partition's first clock buffer then takes 45.8 ps. The view times the clock pin with a sharp edge and
+without the partition's derates, and read the path some 14 ps better than flat timing.
+
+Neither can be seen by the timer of the top's flow or of its ECO, which read the same views. Both were tried in
+the flat timer on T27's extraction, by cell swaps alone (SS, func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - worst hand-off setup
+     - worst hold
+   * - T27
+     - -10.4 ps (five under 0)
+     - -1.2 ps (``rx_data2[158]``)
+   * - rx clock muxes AO21x2
+     - -10.4 ps
+     - +19.5 ps (top-level paths; the PHY inputs +23.2 ps)
+   * - and chain repeaters BUFx6f, SLVT
+     - +5.4 ps
+     - +19.5 ps
+
+At FF and in shift nothing got worse: flat func hold at FF stayed +4.1 ps, on a path inside each partition
+(``u_rx_reset.stage1`` to the next scan flip-flop of the rx buffer), and shift hold +13.4 ps at SS.
+
+The ECO's edit step therefore sizes these cells first: the four rx clock muxes to AO21x2 and the 24 chain
+repeaters to BUFx6f in SLVT, with their nets routed again like the delay cells'.
+
+E22 ran ``make top-eco NUM_CORES=8`` from T27's routed top (the flow of 278a849 through detailed routing, found
+up to date), both rounds, from 02:55 to 04:04. By the ECO's own extraction::
+
+    round 1  [INFO FLW-0966] ECO: setup round 1, 365 endpoints under 25.0 ps, 1330 cells to SLVT.
+             [INFO FLW-0994] ECO: 28 rx clock muxes and chain repeaters resized.
+             [INFO FLW-0950] ECO after the edge drivers, slow: setup WNS 25.2 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps.
+             [INFO FLW-0955] ECO: 272 cells so far, 244 endpoints covered, 0 short of the target, 21 padded on an input before the endpoint.
+             [INFO FLW-0955] ECO: 351 cells so far, 20 endpoints covered, 0 short of the target, 3 padded on an input before the endpoint.
+             [INFO FLW-0961] ECO: 693 nets routed again; of the 53429 others, 58 changed shape, 1 of them among the 3677 clock nets.
+             [INFO FLW-0950] ECO after, fast: setup WNS 182.4 ps, TNS 0.0 ps, hold WNS 4.6 ps, TNS 0.0 ps.
+    round 2  [INFO FLW-0994] ECO: 0 rx clock muxes and chain repeaters resized.
+             [INFO FLW-0955] ECO: 14 cells so far, 2 endpoints covered, 0 short of the target, 0 padded on an input before the endpoint.
+             [INFO FLW-0961] ECO: 26 nets routed again; of the 54110 others, 3 changed shape, 0 of them among the 3677 clock nets.
+             [INFO FLW-0950] ECO after, slow: setup WNS 28.4 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps.
+             [INFO FLW-0950] ECO after, fast: setup WNS 182.6 ps, TNS 0.0 ps, hold WNS 4.6 ps, TNS 0.0 ps.
+
+Both rounds routed with 0 violations and no DRT-1231 restart (25 and 19 min of detailed routing). The sizing
+itself moved the view-based setup from +18.2 to +25.2 ps, since the worst path of the top's own reading was this
+same hand-off. The first round padded 244 hold endpoints, as many as T27's. The result is T28.
+
+T28's sign-off passed (make signoff S16, runs/make_signoff.rst), and the project's checks read, on sign-off's
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T27
+     - T28
+   * - flat func setup at SS, worst hand-off
+     - -10.4 ps, five under 0, -21.4 ps in all
+     - +1.1 ps, the next at +15.1 ps
+   * - flat func hold at SS
+     - -1.2 ps (``rx_data2[158]``), -3.3 ps in all
+     - +19.6 ps
+   * - flat func hold at FF
+     - +4.0 ps
+     - +4.1 ps (inside each partition)
+   * - sign-off func setup at SS
+     - +18.4 ps
+     - +28.4 ps
+   * - sign-off func hold at FF
+     - +3.9 ps
+     - +1.9 ps (``u_link3`` to ``scan_out[7]``)
+   * - rx clock from its pin to the registers, SS (flat)
+     - 243.1 to 329.5 ps
+     - 222.1 to 305.2 ps
+   * - core_clk flat, SS
+     - 471.3 to 699.9 ps, skew 166.5 ps
+     - 471.3 to 698.9 ps, skew 165.7 ps
+
+The worst hand-off came out 4.3 ps short of the estimate, after routing and the ECO's other edits. The flat
+reading is met now, but the views still hide about 29 ps on each hand-off and some 14 ps on each PHY data input,
+which the top's own timer cannot see; only ``make flat-timing`` shows them.

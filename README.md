@@ -12,29 +12,27 @@ hold at FF.
 
 ![Top, routed](runs/img/sandpoint_final.png)
 
-The top as routed in run T27 (make signoff S15 at commit 278a849, after both ECO rounds;
+The top as routed in run T28 (make signoff S16 at commit 3ebffc6, after both ECO rounds;
 `scripts/layout_picture.py` on its routed database, as `make pictures` does): the four link partitions under the
 PHY port strip on the north edge, the eight bank SRAMs in pairs below them, the in-flight store's two SRAMs at
 the east edge, receive-side logic blue, send-side red, the merge orange.
 
-**Both levels pass sign-off on the head's RTL and flow; release 1.0 has not been made, and the project's own
-checks still fail on the flat clock tree, flat timing and the hand-off views.** Make signoff S15 built both levels
-from a clean clone of commit 278a849 with an empty build folder: the steps of `make signoff` in its order, run one
-by one over two sessions, the second on a new clone of the same commit and the same build folder
-(runs/make_signoff.rst).
+**Both levels pass sign-off on the head's RTL and flow, and flat timing over both levels is met; release 1.0
+has not been made, and the project's own checks still fail on the flat clock tree and the hand-off views.**
+The partition is run L22 of make signoff S15, built from a clean clone of commit 278a849 with an empty build
+folder. The top is run T28 of make signoff S16: T27's routed top from S15 (the flow through detailed routing
+is unchanged since), through both ECO rounds of commit 3ebffc6 (runs/make_signoff.rst).
 
 - The partition (run L22): `SIGNOFF PASS sandpoint_link: 28 passed`. Its layout figures equal L21's (S13).
-- The top (run T27): `SIGNOFF PASS sandpoint: 30 passed; not applicable: frozen, antenna, rebuilt, record`.
+- The top (run T28): `SIGNOFF PASS sandpoint: 30 passed; not applicable: frozen, antenna, rebuilt, record`.
   That run was made with `--record`, which wrote the top's rows of runs/signoff.csv from it, so its `record`
-  compared nothing. A later run of `record` with `size`, `routing`, `slack` and `power`
-  (`--only`, same build) passed it 7 of 7 against the renewed rows; cell area was not among its items.
-- T27 meets hold at FF by +3.9 ps (func). The ECO pads a hold path on an input further back where its
-  endpoint has no setup room; T27's first round padded 24 of its endpoints so.
-- The project's own checks on T27's folders (at 278a849): `clock-report` fails on flat core_clk insertion and
-  skew (471.3 to 699.9 ps, 166.5 ps of skew at SS), `flat-timing` on the chain hand-offs (-10.4 ps at SS) and
-  on hold at SS on a partition input (-1.2 ps); `gray-report`, `ir-phases`, `scan-shift-top`,
-  `scan-shift-link` and `xreset` pass; `handoff` fails on the top's output views (1,843 of 12,480 checks
-  over 10 ps at SS), and `floorplan-figures` passes.
+  compared nothing, and no later run compared against them.
+- T28 meets hold at FF by +1.9 ps (func, `u_link3` to `scan_out[7]`) and setup at SS by +28.4 ps.
+- The project's own checks on T28's folders (at 3ebffc6): `flat-timing` passes (func setup +1.1 ps and hold
+  +19.6 ps at SS, hold +4.1 ps at FF); `clock-report` fails on flat core_clk insertion and skew (471.3 to
+  698.9 ps, 165.7 ps of skew at SS); `handoff` fails on the top's output views (1,844 of 12,480 checks over
+  10 ps at SS); `gray-report`, `ir-phases`, `scan-shift-top`, `scan-shift-link`, `xreset` and
+  `floorplan-figures` pass.
 
 doc/release.rst says what a release 1.0 would contain and what stands between it and this run.
 
@@ -54,9 +52,10 @@ is the flow's own ECO stage and runs in every `make signoff`.
 Targets and results
 -------------------
 
-Runs L22 and T27 are the partition and the top of make signoff S15, built from a clean clone of commit 278a849;
-rows marked L22 or T27 come from their sign-off and the project's checks on their folders. L22's layout figures
-equal those of S13's L21, and rows marked L21 were not measured again. Top figures rest on
+Run L22 is the partition of make signoff S15, built from a clean clone of commit 278a849, and run T28 the top of
+make signoff S16, T27's routed top of S15 through the ECO of commit 3ebffc6; rows marked L22 or T28 come from
+their sign-off and the project's checks on their folders (the checks at 3ebffc6). L22's layout figures equal
+those of S13's L21, and rows marked L21 were not measured again. Top figures rest on
 the SRAMs' typical-only timing views and are estimates (sign-off notes it on each).
 
 | target | specification | measured | source |
@@ -66,29 +65,29 @@ the SRAMs' typical-only timing views and are estimates (sign-off notes it on eac
 | one destination alone | derived, window of 16 | 202 flits per 1,000 cycles at ingress, 223 at egress (links of 24 to 84 cycles one way) | top bench `+test=oneway`, CI at 9ce4a32 (`signoff run --only bench`) |
 | in-order latency | at most 7 core cycles from the partition's port register | 6 cycles, every link to every destination (64 flits), bound asserted on each | top bench (`FIGURE inorder_latency_cycles`), CI at 9ce4a32 (`signoff run --only bench`) |
 | partition cells | about 23,000 placed | 17,705 logic cells, 22,631 placed with taps, fill aside; `EB_DEPTH` 12 | sign-off L21, L22 |
-| top's own cells | about 17,000 (the amended plan: about 37,000 logic) | 37,975 logic cells, buffers and ties aside (41,523 from synthesis); 51,850 placed with the 1,280 strip buffers, the clock gate copies, repair and ECO cells | sign-off T27 (`size`), `make floorplan-figures` at 278a849 on T27 |
-| cells, both levels | about 109,000 placed | 108,795 logic cells (37,975 and 4 x 17,705); 142,374 placed with taps, repair and the strip buffers, fill aside | T27 and L22, `make floorplan-figures` at 278a849 |
+| top's own cells | about 17,000 (the amended plan: about 37,000 logic) | 37,975 logic cells, buffers and ties aside (41,523 from synthesis); 51,849 placed with the 1,280 strip buffers, the clock gate copies, repair and ECO cells | sign-off T28 (`size`), `make floorplan-figures` on T28 |
+| cells, both levels | about 109,000 placed | 108,795 logic cells (37,975 and 4 x 17,705); 142,373 placed with taps, repair and the strip buffers, fill aside | T27, T28 and L22, `make floorplan-figures` |
 | partition utilization | 58% | 58.0% (sign-off) | L21, L22 |
-| outlines (die area) | top 80,030 to 80,040 um2, partition 6,620 to 6,625 um2 | 400.032 x 200.07 um (80,034 um2), 81.216 x 81.54 um (6,622 um2) | sign-off `goals` and `size`, T27 and L22 |
-| channels between partitions | at most 12 um | 11.952 um | `make floorplan-figures` at 278a849 on T27 |
-| SLVT share | at most 35% | partition 0.6%, top 2.9%, whole die 1.4% | `make floorplan-figures` at 278a849 on T27 and L22 |
+| outlines (die area) | top 80,030 to 80,040 um2, partition 6,620 to 6,625 um2 | 400.032 x 200.07 um (80,034 um2), 81.216 x 81.54 um (6,622 um2) | sign-off `goals` and `size`, T28 and L22 |
+| channels between partitions | at most 12 um | 11.952 um | `make floorplan-figures` on T28 |
+| SLVT share | at most 35% | partition 0.6%, top 3.0%, whole die 1.4% | `make floorplan-figures` on T28 and L22 |
 | partition setup, SS / TT / FF | met | +12.5 / +112.5 / +168.3 ps (func) | L21, L22 |
 | partition hold, SS / TT / FF | met | +19.4 / +11.2 / +4.1 ps in both modes, with the 50 ps hold budget on the core-side outputs | L21, L22 |
 | top global route | no overflow | 0 overflow, 778.2 mm; the repair after it ended with setup met and hold at its 10 ps margin on estimates | T27 flow log (S15, 278a849) |
-| top routed | DRC and LVS clean | 672.0 mm of wire from detailed routing, 672.4 mm after both ECO rounds; 0 router violations after detailed routing and after each ECO round; DRC, LVS, routing and grid pass | T27 flow logs; sign-off T27 |
-| top setup, SS / TT / FF | met | func +18.4 / +129.2 / +179.2 ps; shift met (+1.48 ns at SS) | sign-off T27 |
-| top hold, SS / TT / FF | met | func +19.5 / +13.2 / +3.9 ps; shift +13.4 / +13.2 / +7.9 ps | sign-off T27 |
-| flat timing, func and shift | as the views' | func setup -10.4 ps at SS on one chain hand-off bounded at 850 ps (`u_link2/scan_lockup0` into `u_link3`), -4.6 to -1.3 ps on the next four, -21.4 ps in all (E20: -33.9; T23: -7.1); func hold -1.2 ps at SS on a partition input (`rx_data2[158]`), -3.3 ps in all, and +4.0 ps at FF; shift met | `make flat-timing` at 278a849 on T27's folders |
-| clock insertion and skew, flat, SS / FF | core and tx within 600 ps of the top pin, skew 100; rx within 350 of the partition pin, skew 80 | core_clk 471.3 to 699.9 ps, skew 166.5 (FF 275.1 to 437.4, 127.4), missed (E20: 492.4 to 828.4, 272.6; T23: 475.4 to 738.3, 200.1); tx_clk 244.2 to 316.2, skew 35.0 (FF 30.5), met; rx met | `make clock-report` at 278a849 on T27's folders |
-| clock-pin slew at TT | 60 ps | top 25.8 ps; partition 44.0 ps | sign-off T27; L22 |
-| port skew (fabric port registers) | sign-off's bound, 47.05 ps | 25.8 ps at SS, 28.2 at TT, 29.9 at FF; T23 missed it at 62.3 ps | sign-off T27; S11 |
-| Gray buses, routed | 850 ps per bit, 150 ps spread | all 16 pass: worst bit 223.5 ps, spread at most 19.7 ps (SS, flat) | `make gray-report` at 278a849 on T27's folders |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.152%; top at three bump phases, worst rail: 1.86% as modelled, 1.65% with the rails swapped, 1.83% with the rows shifted half a pitch | L22, sign-off T27 and `make ir-phases` at 278a849 on T27 |
-| power (workload) | for the record | partition 6.94 mW; top 113.4 mW with each partition at its own figure, 6.94 mW (estimate) | L22, sign-off T27 |
-| coverage | 90% lines and branches | partition 99.1% / 97.4%, top 99.6% / 98.5% | L22, sign-off T27 |
-| mutants | 26 of 30, 14 of 20 at each level | partition 30 of 30, 20 of 20; top 28 of 30, 18 of 20 | L22, sign-off T27 |
-| scan shift | every chain shifts | partition 8 chains, 1,628 shift cycles, pass; top 8 chains through the top and all four partitions, 8,880 shift cycles, pass | `make scan-shift-link` and `make scan-shift-top` at 278a849 on L22 and T27 |
-| four-state reset | no control output unknown | partition RTL and netlist pass, top RTL passes | `make xreset` at 278a849 |
+| top routed | DRC and LVS clean | 672.0 mm of wire from detailed routing (T27), 672.2 mm after both ECO rounds; 0 router violations after detailed routing and after each ECO round; DRC, LVS, routing and grid pass | T27 flow logs, E22 logs; sign-off T28 |
+| top setup, SS / TT / FF | met | func +28.4 / +132.7 / +182.6 ps; shift met (+1.48 ns at SS) | sign-off T28 |
+| top hold, SS / TT / FF | met | func +19.6 / +13.2 / +1.9 ps; shift +13.0 / +13.2 / +8.0 ps | sign-off T28 |
+| flat timing, func and shift | as the views' | met: func setup +1.1 ps at SS on the chain hand-off from `u_link2/scan_lockup0` into `u_link3` (T27: -10.4; T23: -7.1), func hold +19.6 ps at SS (T27: -1.2) and +4.1 ps at FF (T23: +6.8, a path inside the partition); shift met | `make flat-timing` on T28's folders |
+| clock insertion and skew, flat, SS / FF | core and tx within 600 ps of the top pin, skew 100; rx within 350 of the partition pin, skew 80 | core_clk 471.3 to 698.9 ps, skew 165.7 (FF 275.1 to 436.9, 126.8), missed (E20: 492.4 to 828.4, 272.6; T23: 475.4 to 738.3, 200.1); tx_clk 243.4 to 314.7, skew 34.5 (FF 30.5), met; rx met | `make clock-report` on T28's folders |
+| clock-pin slew at TT | 60 ps | top 25.8 ps; partition 44.0 ps | sign-off T28; L22 |
+| port skew (fabric port registers) | sign-off's bound, 47.05 ps | 25.6 ps at SS, 28.2 at TT, 29.9 at FF; T23 missed it at 62.3 ps | sign-off T28; S11 |
+| Gray buses, routed | 850 ps per bit, 150 ps spread | all 16 pass: worst bit 223.5 ps, spread at most 19.7 ps (SS, flat) | `make gray-report` on T28's folders |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.152%; top at three bump phases, worst rail: 1.86% as modelled, 1.65% with the rails swapped, 1.83% with the rows shifted half a pitch | L22, sign-off T28 and `make ir-phases` on T28 |
+| power (workload) | for the record | partition 6.94 mW; top 113.4 mW with each partition at its own figure, 6.94 mW (estimate) | L22, sign-off T28 |
+| coverage | 90% lines and branches | partition 99.1% / 97.4%, top 99.6% / 98.5% | L22, sign-off T28 |
+| mutants | 26 of 30, 14 of 20 at each level | partition 30 of 30, 20 of 20; top 28 of 30, 18 of 20 | L22, sign-off T28 |
+| scan shift | every chain shifts | partition 8 chains, 1,628 shift cycles, pass; top 8 chains through the top and all four partitions, 8,880 shift cycles, pass | `make scan-shift-link` and `make scan-shift-top` at 3ebffc6 on L22 and T28 |
+| four-state reset | no control output unknown | partition RTL and netlist pass, top RTL passes | `make xreset` at 3ebffc6 |
 | partition clock insertion at SS | core and tx 250 ps of the 600, rx at most 350 | core 217, tx 127, rx 203 ps (sign-off mean arrivals) | L21 |
 | partition DRC, LVS | no class beyond a stock block's | pass, pass | L21, L22 |
 
@@ -146,57 +145,59 @@ Open items
 Each of these is open. None has been hidden by a waiver.
 
 - **Sign-off's `rtl` check on the top.** It gave two outcomes on one netlist: FAIL in E20's sign-off (1,107
-  registers unmatched behind the sprayer's credit registers) and PASS in E21's (runs/top_eco.rst) and in T27's. E20's ran
-  at 7 threads beside an 8-thread flow run on 15 cores, E21's and T27's at 14 threads alone. No cause in the design
+  registers unmatched behind the sprayer's credit registers) and PASS in E21's (runs/top_eco.rst), T27's and T28's. E20's ran
+  at 7 threads beside an 8-thread flow run on 15 cores, E21's, T27's and T28's at 14 threads alone. No cause in the design
   has been found, and no pending row stands for it, since the latest run passes.
 - **Top clock tree.** Flat core_clk insertion is over 600 ps and its skew over 100 ps because the tree builder
   delays every top register by about 200 ps to meet the partitions, which sit on its macro tree about 350 ps
   after the clock mux. Three different structures have missed the target at the tree stage: a scripted trunk
   with local trees (T16, runs/top_tree.rst), the partitions on a trunk of their own (C5 and C6,
-  runs/partition_clock.rst) and a tree without insertion delay fed by that trunk (C7). On T27 it reads 471.3 to
-  699.9 ps with 166.5 ps of skew at SS (127.4 ps at FF), against T23's 475.4 to 738.3 ps and 200.1 ps and E20's
+  runs/partition_clock.rst) and a tree without insertion delay fed by that trunk (C7). On T28 it reads 471.3 to
+  698.9 ps with 165.7 ps of skew at SS (126.8 ps at FF; T27 699.9, 166.5 and 127.4), against T23's 475.4 to 738.3 ps and 200.1 ps and E20's
   492.4 to 828.4 ps and 272.6 ps. E20's maximum came from one register on a clock gate copy that spanned an
   SRAM, which the flow no longer makes (b21a2e2). The global route's M6 reserve (b197bd6) had sent the root net
   of T25's tree round an SRAM column; how much of the gain of T26 and T27 over T23 comes from each change has
-  not been separated. tx_clk skew depends on the routing (T22 133.7 ps, T23 93.8 ps, E20 91.0 ps, T27 35.0 ps
-  at SS):
+  not been separated. tx_clk skew depends on the routing (T22 133.7 ps, T23 93.8 ps, E20 91.0 ps, T27 35.0 ps,
+  T28 34.5 ps at SS):
   the tree builder hangs `u_link2`'s and `u_link3`'s tx_clk pins on one BUFx12, and a buffer for each
   partition's tx_clk pin is not yet in the flow. The rx clocks meet their targets.
-- **Chain hand-offs in flat timing.** Each scan chain hand-off between partitions has a buffer midway
-  (b21a2e2). Flat timing on T27 still misses setup at SS on at least five of them, by up to 10.4 ps and 21.4 ps
-  in all (T23: 7.1 ps, E20: 33.9 ps), on the half-cycle path from a partition's lockup latch to the next partition's first scan
-  flip-flop, which the top's view-based timing meets. The difference between the flat and the view-based reading
-  of these paths has not been traced. Flat hold misses by 1.2 ps at SS on `rx_data2[158]` into `u_link2`'s
-  deskew (3.3 ps in all, all on PHY data inputs into the deskew), which the view-based sign-off meets; not
-  traced either. Flat hold at FF is met on T27 (+4.0 ps).
+- **Partition views at the top.** A partition's Liberty view takes each clock pin's edge as sharp and carries
+  none of the 5% derates inside the partition, so the top's own timing, in the flow, the ECO and sign-off,
+  reads paths into and out of a partition better than flat timing over both levels does: by 29 ps on the
+  half-cycle chain hand-offs between partitions and about 14 ps on the PHY data inputs (runs/top_eco.rst). On
+  T27 flat timing missed both (-10.4 ps setup and -1.2 ps hold at SS). The ECO now sizes the rx clock muxes
+  and the hand-off repeaters (3ebffc6), and on T28 flat timing meets them (+1.1 ps and +19.6 ps). Nothing
+  but `make flat-timing` judges that margin, and the top's flow cannot see it. Flat func hold at FF is +4.1 ps
+  on T28, on a path inside each partition that its own sign-off reads alike, below T23's +6.8 ps.
 - **Port skew.** Sign-off bounds the fabric port registers' clock arrivals to 47.05 ps of their mean. The
   clock wires are routed with the signal nets, so the bound is met or missed by the routing of a few trunk nets:
-  met on T22, E18, E19, E20 (32.3 ps) and T27 (25.8 ps at SS), missed on T23 (62.3 ps, one trunk net routed at 29.2 fF against 14.8 fF). Nothing
+  met on T22, E18, E19, E20 (32.3 ps), T27 (25.8 ps at SS) and T28 (25.6 ps), missed on T23 (62.3 ps, one trunk net routed at 29.2 fF against 14.8 fF). Nothing
   keeps the trunk wires from moving, so a later routing can miss it again.
 - **ECO stage.** `flow/sandpoint/eco.tcl` extracts in a session of its own, swaps LVT cells to SLVT on every
-  path under 25 ps of setup (same layout, no new wires), inserts delay cells on the hold paths under their
-  target, buffers nets near the slew limit (sized by their load) and long wires on paths still failing, puts a
+  path under 25 ps of setup (same layout, no new wires), sizes the cells at the partitions' edges that the
+  views cannot judge (the four rx clock muxes to AO21x2, the 24 chain hand-off repeaters to BUFx6f in SLVT,
+  runs/top_eco.rst), inserts delay cells on the hold paths under their target, buffers nets near the slew limit (sized by their load) and long wires on paths still failing, puts a
   buffer beside register clock pins over 52 ps at SS, searches for hold again after these edits, and routes
   only the changed nets with every other net's wires kept. A hold path is padded at its endpoint where the
   endpoint's setup slack allows; otherwise on an input of a cell further back along the worst hold path whose
-  setup slack leaves room, and an endpoint that no input can serve is logged as short (FLW-0979). In T27 the
-  first round padded 244 endpoints, 21 of them further back, and 20 more (3 further back) after its second
-  search; the second round padded 11, none short of the target. `make top-eco` runs two rounds, the second on
+  setup slack leaves room, and an endpoint that no input can serve is logged as short (FLW-0979). In T28 the
+  first round sized 28 cells at the partitions' edges, padded 244 endpoints, 21 of them further back, and 20
+  more (3 further back) after its second search; the second round padded 12, none short of the target. `make top-eco` runs two rounds, the second on
   the first round's result and its own extraction, because the routing of the first round's nets moves some
-  hold paths again (T27: +5.6 ps at the fast corner after the first round, +6.6 ps after the second, by the
-  ECO's own extraction). The routing of the changed nets also reshaped 50 untouched nets in T27's first round,
-  one of them a clock net (FLW-0961), and 5 in its second, none a clock net. Detailed routing can stop on a pin
+  hold paths again (T28: +4.6 ps at the fast corner after each round by the ECO's own extraction, at an output
+  port, which the ECO does not pad). The routing of the changed nets also reshaped 58 untouched nets in T28's
+  first round, one of them a clock net (FLW-0961), and 3 in its second, none a clock net. Detailed routing can stop on a pin
   without an access point (DRT-1231: twice on E18, once on T24 and on E21's first round). The route step then
   names the net and ends, and `make top-eco` runs it again in a new session with that net's wires removed, up
-  to six times; S15 needed no restart.
+  to six times; S15 and S16 needed no restart.
 - **Run time.** In S15 the partition took 33 min to its views, and its sign-off 14 min beside the top's flow;
   the top took 2 h 38 min from synthesis to GDS (clock tree 48 min, global route with repair 29 min, detailed
-  routing 53 min), both ECO rounds 1 h 10 min, and its sign-off 2 h 3 min at 14 threads. A whole `make
+  routing 53 min), both ECO rounds 1 h 10 min, and its sign-off 2 h 3 min at 14 threads (S16: 1 h 9 min and 2 h 9 min). A whole `make
   signoff` is therefore about 6 to 7 h.
 - **Hand-off views.** `make handoff` writes every view of both levels (GDS, LEF, Liberty at slow, typical and
   fast, netlist, SPEF at SS and FF, SDC of both modes) and compares each of the top's Liberty views with the
   routed top's port timing. Inputs agree, but at the outputs the views are optimistic by more than the 10 ps
-  tolerance on 1,843 of 12,480 checks at SS on T27 (456 at TT, 129 at FF), because a view keeps one
+  tolerance on 1,844 of 12,480 checks at SS on T28 (458 at TT, 130 at FF), because a view keeps one
   clock-to-output delay per arc. doc/integration.rst tells integrators to take each corner's largest figures
   off output slack.
 - **Fitted parasitics.** Per-layer R and C fitted to T14's extraction (runs/rc_fit.rst) are in
@@ -210,7 +211,7 @@ Each of these is open. None has been hidden by a waiver.
 - **Far die model.** The bench's far die still sends data on a link once it is synchronized, without waiting
   for its answer to our RESTART, so our side's drop of DATA on a link that is not yet synchronized stays
   exercised; it differs from the interface there alone.
-- **Surviving mutants.** Top bench at 9ce4a32 (CI) and in T27's sign-off, 28 of 30 and 18 of 20, within the bars. `reorder_bank`
+- **Surviving mutants.** Top bench at 9ce4a32 (CI) and in T28's sign-off, 28 of 30 and 18 of 20, within the bars. `reorder_bank`
   `distance[3]` and the RX buffer's `flush_ack` in `write_hold` are equivalent by reasoning (a comparison that
   reads only bits 7 to 4, and a cycle in which the write input is always 0). The third inverts bit 1 of a
   partition's synchronized RX read pointer (`sync_bit` stage 2, `u_link1`). Its only reader is the RX buffer's
@@ -231,7 +232,7 @@ Each of these is open. None has been hidden by a waiver.
   within about 3 cycles of its aim, since the far die sends on its own word clock, so its second half stays at
   the edge that the first half found.
 - **Sizes against the plan:** the partition has 17,705 logic cells with `EB_DEPTH` at its largest accepted value,
-  and 22,631 placed (L21); the top's own logic is 37,975 cells in T27 (plan about 37,000 after the amendments). Nothing
+  and 22,631 placed (L21); the top's own logic is 37,975 cells in T28 (plan about 37,000 after the amendments). Nothing
   was padded or cut.
 - **Known weaknesses:** a resend after a link failure also resends flits sent on that link after it came back
   (bandwidth only); the partition's sent-word count is not restarted at a bring-up while the top's received
