@@ -26,7 +26,8 @@ is unchanged since), through both ECO rounds of commit 3ebffc6 (runs/make_signof
 - The partition (run L22): `SIGNOFF PASS sandpoint_link: 28 passed`. Its layout figures equal L21's (S13).
 - The top (run T28): `SIGNOFF PASS sandpoint: 30 passed; not applicable: frozen, antenna, rebuilt, record`.
   That run was made with `--record`, which wrote the top's rows of runs/signoff.csv from it, so its `record`
-  compared nothing, and no later run compared against them.
+  compared nothing. A later run of `record` with `size`, `routing`, `slack` and `power` (`--only`, same
+  build) passed it 7 of 7 against the renewed rows; cell area was not among its items.
 - T28 meets hold at FF by +1.9 ps (func, `u_link3` to `scan_out[7]`) and setup at SS by +28.4 ps.
 - The project's own checks on T28's folders (at 3ebffc6): `flat-timing` passes (func setup +1.1 ps and hold
   +19.6 ps at SS, hold +4.1 ps at FF); `clock-report` fails on flat core_clk insertion and skew (471.3 to
